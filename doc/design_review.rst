@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by reads that had no part in writing it. Each finding below came with a failing case, and the plan was fixed for each. A second read of the plan later gave the cases S1 to S6. The last column names the test or run that covers each finding. A run that has not been made yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The guard search is the only reader of the sample FIFO and is gated off in monitor, so a stretch of 1,000 ``clk_ref`` cycles brings 339 samples and drops 323.
+     - serious
+     - The sample FIFO's read side runs on the ungated ``clk_core`` in every mode, takes a sample every second cycle, counts it, and discards it while the guard search is gated.
+     - Bench run ``test=switchover``: samples offered equal ``SAMPLES_TAKEN`` after every monitor stretch, with ``SAMPLES_DROPPED`` = 0.
+   * - R2
+     - Intake limited by the port reads 65.0 M bins/s against 75, and an engine that took only 65 M/s would read the same.
+     - serious
+     - Counters of bins and samples taken and of core cycles in which one waited.
+     - Bench run ``test=workload``: ``bins_per_core_cycle`` at least 1.0 and ``samples_per_core_cycle`` at least 0.5, as the sign-off goals.
+   * - R3
+     - Port-1 pins lie on the top, right and bottom macro edges, and macros flush with a die edge left their tie-offs unroutable.
+     - serious
+     - Every macro edge with pins keeps a channel of at least 40 um.
+     - Floorplan check in CI (channels). Routing and LVS: first full layout, not run yet.
+   * - R4
+     - Every delay is a multiple of four words, so all 21 accesses of a 16-sample window fall on one history macro.
+     - minor
+     - Each macro's schedule fits 21 accesses in 32 cycles, alternating by window.
+     - Guard search unit bench in mode 3 with a quarter guard at the full sample rate, with an assertion that no tap word is late.
+   * - R5
+     - ``dem_ffo`` sampled on ``clk_dem`` while it changes can read a value that was never sent.
+     - minor
+     - Each output group is held stable and followed one cycle later by a toggle of its update signal.
+     - Bench check of every group around its toggle, in every run.
+   * - R6
+     - With ``clk_pll`` and ``clk_cfg`` held low at power-up, the switch enables stay unknown and the core's reset never arrives.
+     - serious
+     - The switch's flops are cleared asynchronously by ``core_rst_n`` and released on their own leg clock; the select lives on ``clk_ref``.
+     - Clocking unit bench with ``clk_pll`` stopped through reset, in four-state simulation.
+   * - R7
+     - A switch from ``clk_ref`` to ``clk_pll`` could give a ``clk_core`` low phase shorter than that of ``clk_pll``.
+     - serious
+     - Each leg's state is sent to the other from a falling-edge flop of its own clock.
+     - Clocking unit bench: a directed switch with a ``clk_pll`` edge 0.1 ns after the ref enable falls, and every phase measured over 20 switches each way.
+   * - R8
+     - A ``core_rst_n`` dropped a held BVALID, and an ``axi_aresetn`` alone moved the core to 24 MHz.
+     - serious
+     - ``axi_aresetn`` clears only the AXI channel logic; the register file lives on ``clk_core``; the port answers SLVERR while the core is in reset.
+     - Bench run ``test=resets``: each reset alone in mid-traffic, a write response held by BREADY low, and an access in the first cycle after each reset.
+   * - R9
+     - A one-cycle ``dem_rst_n`` in monitor is missed by the read side with probability 37%, which then repeats seven bins.
+     - serious
+     - Each FIFO reset is a request and acknowledge through synchronizers, held until the other side has seen it.
+     - Bench run ``test=resets``: a one-cycle ``dem_rst_n`` in monitor at several phases.
+   * - R10
+     - Only ``clk_ref`` runs in shift, so the flops of the ``clk_pll`` leg would not shift.
+     - serious
+     - A third test clock mux gives ``clk_ref`` to those flops only.
+     - Scan shift simulation through every chain: first full layout, not run yet.
+   * - R11
+     - A turned SRAM's met4 supply stripes run parallel to the met5 straps and cannot join them.
+     - serious
+     - No SRAM is turned.
+     - Floorplan check in CI (orientation); the sign-off grid check, not run yet.
+   * - R12
+     - With the switch at the sink centroid and sinks at the west edge, ``clk_core`` insertion from ``clk_pll`` reached about 4.9 ns.
+     - serious
+     - The switch near (1.6, 1.1) mm, ``clk_ref`` below it, every ``clk_core`` sink within about 1.4 mm of it, and no ``clk_core`` sink in the west strip.
+     - Trial clock tree at ss after the first placement.
+   * - R13
+     - A south-edge macro stood below the switch, so ``clk_ref`` moved east and added about 0.15 ns.
+     - minor
+     - The south row leaves a pin gap below the switch.
+     - Floorplan check in CI (pin sides).
+   * - R14
+     - The requirements give no corner for the static drop; at ss the limit is 48 mV against 54 mV at typical.
+     - minor
+     - None: the sign-off command's typical corner is used, and the estimated drop is a few mV at either.
+     - Sign-off ``ir``: first full layout, not run yet.
+   * - S1
+     - ``core_rst_n`` clears both switch legs and stops ``clk_core``, so the synchronously reset core sees no edge, and the search units come out of reset on a gated clock with old state.
+     - serious
+     - The core reset is generated on ``clk_ref`` and held until ``clk_core`` has run several edges from the ``clk_ref`` leg, with the search units' clock gates forced open.
+     - Bench run ``test=resets`` (results cleared after a ``core_rst_n`` in acquisition); clocking unit bench.
+   * - S2
+     - The host's request flop on ``clk_cfg`` keeps a stale request through ``core_rst_n`` while ``clk_cfg`` is stopped, so the switch returns to a dead ``clk_pll``.
+     - serious
+     - The request flop is cleared asynchronously with the switch.
+     - Clocking unit bench: reset with ``clk_pll`` and ``clk_cfg`` stopped after a request for ``clk_pll``.
+   * - S3
+     - A core reset after an odd number of updates toggles ``dem_tmcc_update`` and presents all-zero fields.
+     - serious
+     - Each output group has a valid bit, cleared by reset and set with the first real result; a toggle with valid 0 is ignored.
+     - Bench run ``test=resets``: valid bits and toggles across ``core_rst_n``.
+   * - S4
+     - Scan capture between the clock trees was never timed, since the only test mode timed had ``scan_en`` = 1.
+     - serious
+     - The ``shift`` mode is timed with ``test_mode`` = 1 and ``scan_en`` free, so hold is checked on capture paths between all trees.
+     - Sign-off timing in ``shift``: first full layout, not run yet; the constraints are held by the early sign-off run in CI.
+   * - S5
+     - Clock-switch writes were accepted and lost while the switch was in reset.
+     - serious
+     - ``CLOCK_SELECT`` and ``CLOCK_STATUS`` answer SLVERR until the select register's release on ``clk_ref`` has been synchronized back to ``clk_cfg``.
+     - Bench runs ``test=registers`` and ``test=resets``: a write to ``CLOCK_SELECT`` before ``ready``.
+   * - S6
+     - The demodulator had to slow down at a switch request that no port showed it.
+     - serious
+     - ``dem_slow_request`` and ``dem_slow_ack``: the switch starts only after the acknowledge, and the request falls only after ``clk_core`` has run on ``clk_pll`` again.
+     - Bench run ``test=switchover``: the demodulator model holds the standby rate exactly while it acknowledges.

@@ -1,0 +1,252 @@
+Panpipe-ACQ specification
+=========================
+
+Panpipe-ACQ finds the ISDB-T transmission mode, guard ratio, symbol timing and carrier frequency offset from the demodulator's time-domain samples and FFT bins, and then decodes the TMCC frame by frame. It is one flat sky130hd block, ``panpipe_acq``, with about 38,000 cells and seven 512 x 32 SRAMs (``sky130_sram_2kbyte_1rw1r_32x512_8``). While the set is on, the core runs at 75 MHz from the receiver PLL. In standby the PLL and the host are off, and the core runs from the 24 MHz crystal reference, so that the TMCC keeps being watched for the emergency-alarm flag.
+
+The ports and registers are given in the interface page. This page gives the clocking, the units, the memories, the floorplan and the power grid, and derives the main sizes and margins.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ns)
+     - Relation
+   * - ``clk_pll``
+     - north edge, beside the keep-out
+     - 13.333
+     - stopped in standby
+   * - ``clk_cfg``
+     - north edge, beside ``clk_pll``
+     - 26.666
+     - ``clk_pll`` divided by two outside the block, rising edges aligned, stopped in standby
+   * - ``clk_ref``
+     - south edge
+     - 41.666 (83.333 in scan shift)
+     - asynchronous to all
+   * - ``clk_dem``
+     - west edge
+     - 15.380
+     - asynchronous to all
+   * - ``clk_core``
+     - output of the clock switch
+     - that of the selected leg
+     - a generated clock on the switch's root buffer in every mode
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk_core``
+     - Running
+     - Notes
+   * - ``acquisition``
+     - ``clk_pll``
+     - all four clock inputs
+     - ``clk_cfg`` and ``clk_core`` are timed as one synchronous pair
+   * - ``monitor``
+     - ``clk_ref``
+     - ``clk_ref``, ``clk_dem``
+     - ``clk_cfg`` stopped, register port quiescent, search units gated off
+   * - ``shift``
+     - ``clk_ref``
+     - ``clk_ref`` at 12 MHz
+     - ``test_mode`` = 1; every register is clocked from ``clk_ref``. ``scan_en`` is left free, so that both shift and capture paths are timed
+
+The glitch-free switch follows the clock multiplexer with gating logic and one buffer described in the reference document on fine-grained DVFS (FPGA infrastructure for fine-grained DVFS analysis, section Frequency Scaling on FPGA). Each leg has a kit clock gate whose enable comes from a two-stage synchronizer on that leg's own clock. A leg is enabled only after the other leg's state reads off, and that state is sent from a falling-edge flop of the other leg, so that it changes only after that leg's last high phase has ended. The two gated clocks meet in one OR gate, followed by one root buffer, which is the only source of the ``clk_core`` tree. Before a switch starts, the clock gates of the two search units close, and they reopen 16 cycles after the new leg runs. The clocking page gives the switch cycle by cycle.
+
+In test mode the ``clk_ref`` leg is forced on and the ``clk_pll`` leg off, and three test clock muxes put ``clk_ref`` at the roots of the ``clk_dem`` tree, the ``clk_cfg`` tree and the few flops of the ``clk_pll`` leg.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Kind
+     - Clears
+   * - ``core_rst_n``
+     - asynchronous at the pin
+     - the clock switch (asynchronously), then the core, the register file, the FIFO read sides and the select register through a reset generated on ``clk_ref``
+   * - ``dem_rst_n``
+     - synchronous to ``clk_dem``
+     - the FIFO write sides
+   * - ``axi_aresetn``
+     - synchronous to ``clk_cfg``
+     - the AXI4-Lite channel logic only, so that a host reset never moves the core clock or loses configuration
+
+``core_rst_n`` clears both legs of the switch at once, which stops ``clk_core``. The core's synchronous reset is therefore generated on ``clk_ref``, which always runs, and held for a fixed number of ``clk_ref`` cycles after the pin is released, so that ``clk_core`` has run several edges from the ``clk_ref`` leg while the reset is asserted. The clock gates of the search units are forced open during reset, so that their state is cleared too. The host's switch request flop is cleared with the switch, so that a stale request cannot move the core back to a stopped ``clk_pll``.
+
+A port takes no transfer while the logic behind it is in reset. A reset of either side of an input FIFO is held, by a request and acknowledge through synchronizers, until the other side has seen it. The clocking page gives the words dropped after each reset.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - What
+     - Scheme
+   * - ``clk_dem``
+     - ``clk_core``
+     - sample and bin FIFOs, 16 words each
+     - Gray pointers through two-stage synchronizers; words qualified by them
+   * - ``clk_cfg``
+     - ``clk_core`` and back
+     - register accesses, class-table writes
+     - synchronous in acquisition, within one ``clk_pll`` period; blocked and static in monitor
+   * - ``clk_cfg``
+     - ``clk_ref``
+     - switch request
+     - synchronizer
+   * - ``clk_ref``, ``clk_core``
+     - ``clk_cfg``
+     - switch status, ready
+     - synchronizers
+   * - switch legs
+     - each other
+     - leg states
+     - synchronizers on each leg's own clock
+   * - ``clk_dem``
+     - ``clk_core``
+     - ``dem_slow_ack``
+     - synchronizer
+   * - ``core_rst_n``
+     - each domain
+     - reset
+     - reset synchronizers
+
+The register file lives on ``clk_core``. The register port on ``clk_cfg`` forwards accesses to it only while the synchronized switch status shows ``clk_pll``. It closes that gate before it requests ``clk_ref`` and opens it only after ``clk_pll`` runs again, so the crossing is synchronous whenever it is used.
+
+Units and pipeline
+------------------
+
+The core takes one bin in every core cycle and one sample in every second core cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Job
+     - SRAMs
+   * - ``input_fifo`` (two)
+     - asynchronous FIFOs for samples (20 bits) and bins (37 bits)
+     -
+   * - ``guard_search``
+     - two-bit history, 27 tap positions, 12 moving sums, 12 peak trackers, mode, guard and timing decision; gated off in monitor
+     - H0, H1
+   * - ``cordic_vector``
+     - iterative CORDIC, winning peak to fractional frequency offset
+     -
+   * - ``bin_store``
+     - 4-bit quantizer, previous-symbol store, differential product and its magnitude
+     - P0 to P3
+   * - ``frequency_search``
+     - class window and ``CANDIDATES`` accumulators, pass sequencer, maximum; gated off in monitor
+     -
+   * - ``class_table``
+     - carrier-class SRAM, its host port and its two read streams
+     - C
+   * - ``tmcc_decoder``
+     - DBPSK decisions, vote per symbol, sync word, 204-bit frame, one-step majority-logic decoder of the shortened (273,191) difference-set code, fields
+     -
+   * - ``register_port``
+     - AXI4-Lite slave, register file, performance counters, clock-switch controller
+     -
+   * - ``clock_switch``, ``clock_gate``, ``clock_mux``, ``synchronizer``, ``reset_sync``, ``sram_512x32``
+     - wrappers around kit cells and macros
+     -
+
+``CANDIDATES`` sets the size of the frequency search. It may be 16 to 48. At 32 a search of plus or minus 64 bins (129 offsets) takes five passes, one per symbol after the first, since every symbol after the first gives one pass.
+
+Memories
+--------
+
+All seven SRAMs use port 0 only. Port 1 is tied off and its pins lie on the top, right and bottom edges, so every macro edge with pins keeps a routing channel. The macro gives read data after the falling edge, so its address and data are registered at its control corner and its output is captured there. A read requested in cycle t is available in cycle t + 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Instance
+     - Contents
+     - Use of port 0
+   * - H0, H1
+     - ``u_guard_search/u_history0``, ``u_history1``
+     - 16,384 samples as the sign of I and Q, 16 a word, even words in H0 and odd words in H1
+     - every delay is a multiple of four words, so all 21 accesses of a 16-sample window (20 taps and a write) fall on one macro, alternating by window: 21 of 32 cycles
+   * - P0 to P3
+     - ``u_bin_store/u_previous0`` to ``u_previous3``
+     - the previous symbol's 8,192 bins at 4-bit I and Q, four a word; bin k in P(k/2048)
+     - one read and one write per four bins
+   * - C
+     - ``u_class_table/u_classes``
+     - a two-bit class per bin for the found mode, 16 a word, loaded over the register port
+     - two reads per 16 bins; a host write waits at most one cycle
+
+Floorplan
+---------
+
+The outline is a 1.25:1 rectangle less a square keep-out at its northeast corner, one fifth of the width on a side, for the receiver PLL and its loop filter. The keep-out holds no cell, wire or grid. With a width W the usable area is 0.8 W\ :sup:`2` less 0.04 W\ :sup:`2`, which is 0.76 W\ :sup:`2`. At the starting utilization of 46%, counting the seven macros at 0.2845 mm\ :sup:`2` each, the area is (cell area + 1.992 mm\ :sup:`2`) / 0.46. With 0.50 mm\ :sup:`2` of cells this gives W = 2.67 mm, H = 2.14 mm and a keep-out of 0.53 mm; the flow computes the outline from the synthesized cell area in the same way.
+
+The clock sets the floorplan. ``clk_pll`` enters near (2.1, 2.14) mm and ``clk_ref`` on the south edge, and ``clk_core`` may take at most 3.5 ns from either pin through the switch to any sink. A buffered clock wire costs about 0.4 to 0.55 ns per mm at ss, the switch about 0.6 ns, and the unit clock gates and leaf levels about 1.2 ns. With the switch near (1.6, 1.1) mm the path from ``clk_pll`` has 1.5 mm of trunk (0.7 ns), the switch (0.6 ns), at most 1.4 mm of tree to the farthest sink (0.65 ns) and 1.2 ns of gates and leaves, 3.15 ns in all, which leaves 0.35 ns. From ``clk_ref``, 1.1 mm below the switch, the total is about 2.95 ns. Every ``clk_core`` sink (flops, clock gates and the SRAMs' ``clk0`` pins) therefore lies within about 1.4 mm of the switch, and the west strip holds only ``clk_dem`` logic.
+
+::
+
+   x (mm)  0          0.65         1.4          2.05   2.14       2.67
+   2.14    +-----------+-----------+-----------+------+----------+
+           | dem pins  |  P2       |  P3       | clk  |          |
+           | clk_dem   |           |           | pll  | keep-out |
+   1.60    | FIFO      |                       | cfg  +----------+
+           | write     |     logic cluster     |   H1            |
+           | sides     |   frequency search    |                 |
+           |  C        |   TMCC, clock switch  |   H0            |
+           |           |   register port       |                 |
+   0.46    |           |  P0          | clk_ref axi_* scan_* | P1 |
+   0.00    +-----------+--------------+---------------------+----+
+
+No SRAM is turned, because its met4 supply stripes must cross the horizontal met5 straps. Each macro is placed so that its port-0 control corner (``clk0``, ``csb0``, ``web0``, ``addr0``) faces the logic cluster, with its address, data and capture registers at that corner. The bin store's four macros hold the north and south rows, H0 and H1 stand in the east column under the keep-out with their data pins facing each other, and C stands in the west strip with its control corner toward the cluster. Channels between macros and die edges are at least 40 um and carry only the tie-off and pin wiring, and soft blockages keep logic out of their mouths. The south row leaves a gap below the switch for ``clk_ref``, the register port and scan.
+
+Power grid
+----------
+
+The grid is met1 rails, met4 vertical straps and met5 horizontal straps, with a macro grid joining each SRAM's vertical met4 supply stripes to met5. The block is fed over met5 pins on the west, south and east edges. Signals use met1 to met4 only. The static drop must stay within 3% of the supply on each rail, taking 5 mW per SRAM at 75 MHz on top of what its Liberty gives. Seven SRAMs at 5 mW and about 30 mW of logic draw about 36 mA at 1.8 V.
+
+Main sizes and margins
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - Bin rate
+     - 75 M/s taken against at most 65.0 M/s offered
+     - one bin each core cycle against one each ``clk_dem`` cycle
+   * - Sample rate
+     - 37.5 M/s taken against at most 32.5 M/s offered
+     - one sample every second cycle on either side
+   * - FIFO depth
+     - 16 words
+     - the round trip of a pointer through two synchronizers is about three cycles on each side, so at most about six words are in flight at the full rate; at the standby rate at most two words arrive during the two or three ``clk_ref`` cycles in which ``clk_core`` pauses at a switch
+   * - ``clk_core`` insertion
+     - 3.15 ns from ``clk_pll``, 2.95 ns from ``clk_ref``, against 3.5 ns
+     - Floorplan section
+   * - Register crossing
+     - 13.333 ns
+     - launched on one clock, captured by the other at the next ``clk_pll`` edge
+
+Timing rules
+------------
+
+- Every SRAM is timed by its typical view with a 10% derate, so its figures are estimates.
+- A path that crosses more than about 1 mm starts and ends at a register.
+- ``clk_core`` insertion from either pin through the switch is at most 3.5 ns and its skew 0.6 ns, in both functional modes. In acquisition, ``clk_cfg`` and ``clk_core`` arrive within 0.6 ns of each other at the crossing registers.
+- No multicycle path is planned. Any that is added needs a proof or a testbench assertion.
