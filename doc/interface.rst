@@ -105,7 +105,7 @@ Every output is driven by a register on ``clk_core``. Each group is held stable 
    * - ``dem_timing``
      - 14
      - estimate
-     - Symbol timing: the count, modulo N + G, of the sample that starts a symbol's useful part.
+     - Symbol timing: the count, modulo N + G, of the sample that starts a symbol's useful part. Samples are counted from the first sample that the guard search takes after ``guard_enable`` rises, starting at 0.
    * - ``dem_ffo``
      - 12
      - estimate
