@@ -1,0 +1,58 @@
+// SRAM 512x32 wrapper
+
+module sram_512x32 (
+  input  logic        clk,
+  input  logic        select,
+  input  logic        write,
+  input  logic [3:0]  mask,
+  input  logic [8:0]  address,
+  input  logic [31:0] write_data,
+  output logic [31:0] read_data
+);
+
+  logic        request_select;
+  logic        request_write;
+  logic [3:0]  request_mask;
+  logic [8:0]  request_address;
+  logic [31:0] request_data;
+  logic        read_pending;
+  logic [31:0] macro_data;
+  logic [31:0] unused_data;
+
+  // register the request at the control corner
+  always_ff @(posedge clk) begin
+    request_select <= select;
+    request_write <= write;
+    request_mask <= mask;
+    request_address <= address;
+    request_data <= write_data;
+  end
+
+  // mark the cycle in which the macro drives read data
+  always_ff @(posedge clk) begin
+    read_pending <= request_select & ~request_write;
+  end
+
+  // capture after the falling edge
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      read_data <= macro_data;
+    end
+  end
+
+  // port 1 is not used
+  sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
+    .clk0   (clk),
+    .csb0   (~request_select),
+    .web0   (~request_write),
+    .wmask0 (request_mask),
+    .addr0  (request_address),
+    .din0   (request_data),
+    .dout0  (macro_data),
+    .clk1   (clk),
+    .csb1   (1'b1),
+    .addr1  (9'd0),
+    .dout1  (unused_data)
+  );
+
+endmodule
