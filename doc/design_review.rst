@@ -90,7 +90,7 @@ The plan was reviewed against the requirements before any design work, by reads 
    * - S2
      - The host's request flop on ``clk_cfg`` keeps a stale request through ``core_rst_n`` while ``clk_cfg`` is stopped, so the switch returns to a dead ``clk_pll``.
      - serious
-     - The request flop is cleared asynchronously with the switch.
+     - The switch controller ignores the request until the ``clk_cfg`` side's reset synchronizer reads out of reset, so a stale request is never taken.
      - Clocking unit bench: reset with ``clk_pll`` and ``clk_cfg`` stopped after a request for ``clk_pll``.
    * - S3
      - A core reset after an odd number of updates toggles ``dem_tmcc_update`` and presents all-zero fields.

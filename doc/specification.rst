@@ -79,7 +79,7 @@ Resets
      - synchronous to ``clk_cfg``
      - the AXI4-Lite channel logic only, so that a host reset never moves the core clock or loses configuration
 
-``core_rst_n`` clears both legs of the switch at once, which stops ``clk_core``. The core's synchronous reset is therefore generated on ``clk_ref``, which always runs, and held for a fixed number of ``clk_ref`` cycles after the pin is released, so that ``clk_core`` has run several edges from the ``clk_ref`` leg while the reset is asserted. The clock gates of the search units are forced open during reset, so that their state is cleared too. The host's switch request flop is cleared with the switch, so that a stale request cannot move the core back to a stopped ``clk_pll``.
+``core_rst_n`` clears both legs of the switch at once, which stops ``clk_core``. The core's synchronous reset is therefore generated on ``clk_ref``, which always runs, and held for a fixed number of ``clk_ref`` cycles after the pin is released, so that ``clk_core`` has run several edges from the ``clk_ref`` leg while the reset is asserted. The clock gates of the search units are forced open during reset, so that their state is cleared too. The switch controller ignores the host's request while the ``clk_cfg`` side's reset synchronizer still reads in reset, so that a stale request flop on a stopped ``clk_cfg`` cannot move the core back to a stopped ``clk_pll``.
 
 A port takes no transfer while the logic behind it is in reset. A reset of either side of an input FIFO is held, by a request and acknowledge through synchronizers, until the other side has seen it. The clocking page gives the words dropped after each reset.
 
@@ -102,8 +102,12 @@ Crossings
      - register accesses, class-table writes
      - synchronous in acquisition, within one ``clk_pll`` period; blocked and static in monitor
    * - ``clk_cfg``
+     - ``clk_core``
+     - switch request, and the ``clk_cfg`` side's reset state
+     - synchronizers
+   * - ``clk_core``
      - ``clk_ref``
-     - switch request
+     - select
      - synchronizer
    * - ``clk_ref``, ``clk_core``
      - ``clk_cfg``

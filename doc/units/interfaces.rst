@@ -42,7 +42,10 @@ Top level and its modules
    * - ``clock_switch`` (``u_clock_switch``)
      - ``rtl/clock_switch.sv``
      - ``clk_pll`` and ``clk_ref``
-   * - wrappers: ``clock_gate``, ``clock_mux``, ``synchronizer``, ``reset_sync``, ``sram_512x32``
+   * - ``axi_slave``, ``register_file``, ``switch_controller`` (in ``register_port``)
+     - ``rtl/NAME.sv``
+     - ``clk_cfg``; ``clk_core``; ``clk_core``
+   * - wrappers: ``clock_gate``, ``clock_mux``, ``synchronizer``, ``synchronizer_clear``, ``reset_sync``, ``sram_512x32``
      - ``rtl/NAME.sv``
      -
 
@@ -202,6 +205,6 @@ clock_switch
      input  logic test_mode,
      input  logic select_pll,     // from the select register on clk_ref
      output logic clk_core,       // the root buffer's output
-     output logic pll_active,     // the clk_pll leg's gate is open
-     output logic ref_active      // the clk_ref leg's gate is open
+     output logic pll_active,     // the clk_pll leg's enable, from its falling-edge flop
+     output logic ref_active      // the clk_ref leg's enable, from its falling-edge flop
    );
