@@ -142,11 +142,10 @@ class_table
      input  logic [8:0]  host_address,
      input  logic [31:0] host_data,
      input  logic [3:0]  host_mask,
-     // two read streams, defined with the frequency search and the TMCC decoder
-     ...
+     // two read streams: the search window and the TMCC carriers
    );
 
-It instantiates ``sram_512x32`` once (``u_classes``). Its read streams, their alignment to the product stream, and the per-bin TMCC carrier stream that it gives the TMCC decoder (``carrier_valid``, ``carrier_bit``, ``symbol_end`` below) are defined in the bin path's own section.
+It instantiates ``sram_512x32`` once (``u_classes``). Its read streams, their alignment to the product stream, and the per-bin TMCC carrier stream that it gives the TMCC decoder (``carrier_valid``, ``carrier_bit``, ``symbol_end`` below) are given with the bin path.
 
 frequency_search
 ----------------
@@ -160,7 +159,6 @@ frequency_search
      input  logic signed [7:0] first_offset,
      input  logic [3:0]  passes,
      // product stream from bin_store and class window from class_table
-     ...
      output logic        busy,
      output logic        done,              // level, set when the last pass ends
      output logic        done_strobe,
