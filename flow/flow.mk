@@ -1,0 +1,80 @@
+# Layout stages from floorplan to the trial clock tree
+# LAYOUT comes from tools/tools.mk. A stage is redone when the content of its inputs changes: each
+# stage keeps a hash of its inputs, which is rewritten only when it differs.
+
+FLOW_RESULTS ?= build/flow
+FLOW_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/panpipe_acq.v)
+FLOW_SDC ?= constraints/acquisition.sdc
+PICTURE_TOOL ?= openroad -no_init -exit
+
+export FLOW_RESULTS FLOW_NETLIST FLOW_SDC
+
+FLOW_SETTINGS := flow/settings.tcl
+FLOW_KIT := $(or $(KIT_VIEWS),$(wildcard build/kit/*.lef build/kit/*.lib))
+FLOW_CONSTRAINTS := $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard constraints/*.tcl))
+
+floorplan_inputs := flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_NETLIST) $(FLOW_KIT)
+macros_inputs := flow/macros.tcl $(FLOW_SETTINGS) $(FLOW_RESULTS)/floorplan.odb
+pins_inputs := flow/pins.tcl $(FLOW_SETTINGS) $(FLOW_RESULTS)/macros.odb
+pdn_inputs := flow/pdn.tcl $(FLOW_SETTINGS) $(FLOW_RESULTS)/pins.odb
+scan_inputs := flow/scan_replace.tcl $(FLOW_SETTINGS) $(FLOW_RESULTS)/pdn.odb
+place_inputs := flow/place.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) $(FLOW_RESULTS)/scan.odb
+cts_trial_inputs := flow/cts_trial.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) $(FLOW_RESULTS)/place.odb
+picture_inputs := flow/picture.tcl $(FLOW_SETTINGS) $(FLOW_RESULTS)/place.def
+
+.PHONY: floorplan place cts-trial check-floorplan picture flow-hash-force
+
+floorplan: $(FLOW_RESULTS)/scan.odb
+place: $(FLOW_RESULTS)/place.odb
+cts-trial: $(FLOW_RESULTS)/cts_trial.odb
+picture: $(FLOW_RESULTS)/panpipe_acq.png
+
+# Rewrite a stage's input hash only when the content of its inputs has changed
+$(FLOW_RESULTS)/%.hash: flow-hash-force
+	@mkdir -p $(FLOW_RESULTS)/logs
+	@hash="$$(sha256sum $($*_inputs) | sha256sum)"; \
+	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$hash" ]; then echo "$$hash" > $@; echo "flow: $* inputs changed"; fi
+
+# Build each stage's inputs before hashing them
+$(foreach stage,floorplan macros pins pdn scan place cts_trial picture,\
+    $(eval $(FLOW_RESULTS)/$(stage).hash: $($(stage)_inputs)))
+
+# Run one stage script, keeping its log
+define run_stage
+$(LAYOUT) $(1) > $(FLOW_RESULTS)/logs/$(2).log 2>&1 || { tail -20 $(FLOW_RESULTS)/logs/$(2).log; exit 1; }
+@echo "flow: $(2) done"
+endef
+
+$(FLOW_RESULTS)/floorplan.odb: $(FLOW_RESULTS)/floorplan.hash
+	$(call run_stage,flow/floorplan.tcl,floorplan)
+
+$(FLOW_RESULTS)/macros.odb: $(FLOW_RESULTS)/macros.hash
+	$(call run_stage,flow/macros.tcl,macros)
+
+$(FLOW_RESULTS)/pins.odb: $(FLOW_RESULTS)/pins.hash
+	$(call run_stage,flow/pins.tcl,pins)
+
+$(FLOW_RESULTS)/pdn.odb: $(FLOW_RESULTS)/pdn.hash
+	$(call run_stage,flow/pdn.tcl,pdn)
+
+$(FLOW_RESULTS)/scan.odb: $(FLOW_RESULTS)/scan.hash
+	$(call run_stage,flow/scan_replace.tcl,scan_replace)
+
+$(FLOW_RESULTS)/place.odb $(FLOW_RESULTS)/place.def $(FLOW_RESULTS)/place.v &: $(FLOW_RESULTS)/place.hash
+	$(call run_stage,flow/place.tcl,place)
+
+$(FLOW_RESULTS)/cts_trial.odb: $(FLOW_RESULTS)/cts_trial.hash
+	$(call run_stage,flow/cts_trial.tcl,cts_trial)
+	@head -10 $(FLOW_RESULTS)/reports/cts_trial.rpt
+
+$(FLOW_RESULTS)/floorplan.def: $(FLOW_RESULTS)/floorplan.odb
+
+# Hold the placed design and the settings to the floorplan and scan targets
+check-floorplan: $(FLOW_RESULTS)/place.def $(FLOW_RESULTS)/floorplan.def
+	python3 flow/check_floorplan.py --floorplan $(FLOW_RESULTS)/floorplan.def \
+	    --placed $(FLOW_RESULTS)/place.def --settings $(FLOW_SETTINGS)
+
+$(FLOW_RESULTS)/panpipe_acq.png: $(FLOW_RESULTS)/picture.hash
+	QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/picture.tcl > $(FLOW_RESULTS)/logs/picture.log 2>&1 \
+	    || { tail -20 $(FLOW_RESULTS)/logs/picture.log; exit 1; }
+	@echo "flow: wrote $@"

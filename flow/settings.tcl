@@ -1,0 +1,145 @@
+# Layout settings
+
+# Pick an environment override or a default
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# Design and inputs
+set design panpipe_acq
+set netlist [setting FLOW_NETLIST build/synth/panpipe_acq.v]
+set sdc_file [setting FLOW_SDC constraints/acquisition.sdc]
+set results [setting FLOW_RESULTS build/flow]
+file mkdir $results
+
+# Kit views
+set pdk $::env(PDK_ROOT)/sky130A/libs.ref
+set tech_lef $pdk/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef $pdk/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set slow_lib $pdk/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+
+# Take the SRAM views with antenna areas and without the pin slew limit where they were made
+set kit_views [setting FLOW_KIT_VIEWS build/kit]
+if {[file exists $kit_views/$sram_master.lef]} {
+    set sram_lef $kit_views/$sram_master.lef
+    set sram_lib $kit_views/$sram_master.lib
+} else {
+    set sram_lef $pdk/sky130_sram_macros/lef/$sram_master.lef
+    set sram_lib $pdk/sky130_sram_macros/lib/${sram_master}_TT_1p8V_25C.lib
+}
+set platform_rc $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+
+# Floorplan
+set site unithd
+set row_height 2.72
+set site_width 0.46
+set utilization 0.46
+set aspect 1.25
+set keepout_fraction 0.20
+set core_margin_rows 2
+set core_margin_sites 12
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# Macros
+set macro_channel 40.0
+set macro_data_channel 60.0
+set macro_row_gap 60.0
+set clock_pin_gap 60.0
+set macro_halo 2.0
+
+# Pins
+set pin_hor_layer met3
+set pin_ver_layer met2
+set pin_min_tracks 4
+
+# Power grid
+set rail_width 0.48
+set strap_width 1.6
+set met4_pitch 27.14
+set met4_offset 13.57
+set met5_pitch 27.2
+set met5_offset 13.6
+set supply_pin_length 10.0
+
+# Placement
+set signal_layers met1-met4
+set clock_layers met3-met4
+set place_density 0.80
+set thread_count [setting FLOW_THREADS 4]
+set dont_use_cells {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__sdlclkp_*
+}
+
+# Clock tree trial
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_cluster_size 64
+set cts_cluster_diameter 300
+set trunk_pin_offset 15.0
+set insertion_limit 3.5
+set skew_limit 0.6
+
+# Timing derates
+set ocv_derate 0.05
+set sram_derate 0.10
+
+# Read the kit and the design
+proc read_kit {} {
+    global tech_lef cell_lef sram_lef slow_lib sram_lib
+    read_lef $tech_lef
+    read_lef $cell_lef
+    read_lef $sram_lef
+    read_liberty $slow_lib
+    read_liberty $sram_lib
+}
+
+# Time with on-chip variation, and with the SRAM's typical view made slower
+proc apply_derates {} {
+    global ocv_derate sram_derate sram_master
+    set_timing_derate -early [expr {1.0 - $ocv_derate}]
+    set_timing_derate -late [expr {1.0 + $ocv_derate}]
+    set sram_cells [get_lib_cells */$sram_master]
+    set_timing_derate -cell_delay -late [expr {(1.0 + $sram_derate) * (1.0 + $ocv_derate)}] $sram_cells
+}
+
+# Find the keep-out square at the northeast corner of the die, in database units
+proc keepout_box {block} {
+    global keepout_fraction site_width
+    set dbu [$block getDefUnits]
+    set die [$block getDieArea]
+    set width [expr {double([$die xMax]) / $dbu}]
+    set side [expr {round(round($keepout_fraction * $width / $site_width) * $site_width * $dbu)}]
+    return [list [expr {[$die xMax] - $side}] [expr {[$die yMax] - $side}] [$die xMax] [$die yMax]]
+}
+
+# Find the registers and macros that a clock net reaches through buffers, inverters and clock gates
+proc clock_sinks {net} {
+    set sinks {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![regexp {__(clkbuf|buf|clkinv|inv|dlclkp|sdlclkp|clkdlybuf)} [[$inst getMaster] getName]]} {
+                lappend sinks $inst
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $sinks
+}
