@@ -39,6 +39,8 @@ module history_taps (
   logic [TAPS-1:0] loaded;
   logic        armed;
   logic        swap;
+  logic        write_due;
+  logic        burst_due;
   logic [2:0]  add_warm;
   logic [11:0] subtract_warm;
   logic [2:0]  add_now;
@@ -115,7 +117,7 @@ module history_taps (
   always_ff @(posedge clk) begin
     if (reset | clear) begin
       armed <= 1'b0;
-    end else if (swap & (count[13:4] == 10'd1)) begin
+    end else if (swap) begin
       armed <= 1'b1;
     end
   end
@@ -177,19 +179,42 @@ module history_taps (
 
   assign memory_write_data = assembly;
 
-  // write the finished word, then read the words of the window after next
+  // Write the finished word after slot 15, and read the words of the next window after slot 0. Starting
+  // the reads at slot 0 keeps the next words intact until the swap, however far apart the samples are.
+  assign write_due = stage_valid & (stage_count[3:0] == 4'd15);
+  assign burst_due = stage_valid & (stage_count[3:0] == 4'd0);
+
+  // step through the 20 taps
   always_ff @(posedge clk) begin
     if (reset | clear) begin
       reading <= 1'b0;
       read_step <= '0;
+    end else if (burst_due) begin
+      reading <= 1'b1;
+      read_step <= '0;
+    end else if (reading) begin
+      read_step <= read_step + 5'd1;
+      if (read_step == 5'(TAPS - 1)) begin
+        reading <= 1'b0;
+      end
+    end
+  end
+
+  // find window w + 1 at address (w + 1) div 2 of macro (w + 1) mod 2
+  always_ff @(posedge clk) begin
+    if (burst_due) begin
+      base_address <= stage_count[13:5] + 9'(stage_count[4]);
+      base_macro <= ~stage_count[4];
+    end
+  end
+
+  // drive one access a cycle
+  always_ff @(posedge clk) begin
+    if (reset | clear) begin
       memory_select <= '0;
       memory_write <= 1'b0;
       request_read <= 1'b0;
-    end else if (stage_valid && stage_count[3:0] == 4'd15) begin
-      reading <= 1'b1;
-      read_step <= '0;
-      base_address <= stage_count[13:5];
-      base_macro <= stage_count[4];
+    end else if (write_due) begin
       memory_select <= stage_count[4] ? 2'b10 : 2'b01;
       memory_write <= 1'b1;
       memory_address <= stage_count[13:5];
@@ -197,18 +222,23 @@ module history_taps (
     end else if (reading) begin
       memory_select <= base_macro ? 2'b10 : 2'b01;
       memory_write <= 1'b0;
-      memory_address <= base_address + 9'd1 - tap_offset(read_step);
+      memory_address <= base_address - tap_offset(read_step);
       request_read <= 1'b1;
       request_tap <= read_step;
       request_macro <= base_macro;
-      read_step <= read_step + 5'd1;
-      if (read_step == 5'(TAPS - 1)) begin
-        reading <= 1'b0;
-      end
     end else begin
       memory_select <= '0;
       memory_write <= 1'b0;
       request_read <= 1'b0;
+    end
+  end
+
+  // check that the write never meets a read
+  // Slot 15 is staged at least 30 cycles after slot 0, and the reads take 20 cycles.
+  always_ff @(posedge clk) begin
+    if (!reset && !clear && write_due) begin
+      assert (!reading)
+      else $error("history_taps: word write during the tap reads at sample %0d", stage_count);
     end
   end
 

@@ -72,21 +72,27 @@ Every delay is a multiple of 64 samples, so a tap reads slot j of one word for t
 History access schedule
 -----------------------
 
-Each tap has a current word, from which the slot of the sample is selected, and a next word. The current words are loaded from the next words when slot 0 of a window is taken. When slot 15 of window v is taken, the finished word v is written in the following cycle, and the 20 words of window v + 2 are read in the 20 cycles after the write, in tap order, on the same macro.
+Each tap has a current word, from which the slot of the sample is selected, and a next word. When slot 0 of window v is taken, the current words are loaded from the next words, and the 20 words of window v + 1 are then read into the next words, in tap order, from the macro of window v + 1. When slot 15 of window v is taken, the finished word v is written. Both sequences are started by the sample itself, so the next words change only after the swap that has used them, however far apart the samples are.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cycle after slot 15 enters the unit
+   * - Sample that enters the unit in cycle 0
+     - Cycle
      - Access
-   * - 2
-     - write word v at address v div 2
-   * - 3 to 22
-     - read word v + 2 - D/16 of tap 0 to 19, at address (v div 2) + 1 - D/32
-   * - 6 to 25
+   * - slot 15 of window v
+     - 2
+     - write word v at address v div 2 of macro v mod 2
+   * - slot 0 of window v
+     - 3 to 22
+     - read word v + 1 - D/16 of tap 0 to 19, at address ((v + 1) div 2) - D/32 of macro (v + 1) mod 2
+   * - slot 0 of window v
+     - 6 to 25
      - read data loaded into the tap's next word
 
-A window takes at least 32 cycles, so a macro is busy for 21 of every 64 cycles and the other macro serves the next window. Slot 0 of window v + 2 enters no earlier than cycle 34, which leaves 8 cycles of margin at the full sample rate. An assertion in the unit checks that all 20 next words were loaded before they are moved to the current words, from window 2 on.
+At the full sample rate, slot 15 of window v - 1 enters two cycles before slot 0 of window v. Its write falls in cycle 0 of the table and on the same macro as the reads, because v - 1 and v + 1 have the same parity, so the 21 accesses of a window take cycles 0 to 22 of its 32. The other macro serves the next window, and each macro is busy for 21 of every 64 cycles. Slot 0 of window v + 1 enters no earlier than cycle 32, so the next words are complete with 6 cycles of margin. Slot 15 of window v enters no earlier than cycle 30, and its write comes 10 cycles after the last read. The reads touch only words v - 3 and older, which were written at least two windows before. Wider spacing only moves these accesses further apart.
+
+Two assertions in the unit check the schedule: all 20 next words must have been loaded since the last swap when the next swap comes, from window 1 on, and the write of a word must never fall while the reads of a window are under way.
 
 Peak trackers
 -------------
@@ -210,7 +216,7 @@ The inputs lie within ±2048, so x and y stay within ±38,200 and never overflow
 Timing and latency
 ------------------
 
-Samples must come at most one every second cycle. The pipeline from the sample to the published metric takes 7 cycles, the choice of the best tracker 4, the decision 1 and the CORDIC and output 17. ``estimate_strobe`` is high exactly 29 cycles after the cycle in which the sample that ended the winner's period was taken. The tap words and the products are registered before the twelve accumulators, and each peak tracker compares a registered magnitude with a sum that is still held, because a sum changes at most every second cycle.
+Samples must come at most one every second cycle. Any wider spacing, idle gaps of any length included, gives exactly the same updates at the same sample counts, and only the cycle of each strobe moves with its sample. The pipeline from the sample to the published metric takes 7 cycles, the choice of the best tracker 4, the decision 1 and the CORDIC and output 17. ``estimate_strobe`` is high exactly 29 cycles after the cycle in which the sample that ended the winner's period was taken. The tap words and the products are registered before the twelve accumulators, and each peak tracker compares a registered magnitude with a sum that is still held, because a sum changes at most every second cycle.
 
 Enable and reset
 ----------------
@@ -225,56 +231,102 @@ The threshold of 2048 lies above the published metrics that noise alone gave in 
 Verification
 ------------
 
-The unit testbench (``guard_search_tb``) feeds the samples of one case, written by the case generator in the model folder, and compares every ``estimate_strobe`` with the model's update. It checks the stretch, the cycle (29 after the sample), ``estimate_valid``, ``mode``, ``guard``, ``timing`` and ``ffo``, and that no output changes without a strobe. It also checks, as the unit's own assertion does, that no tap word is late. You choose the case with ``+case=NAME`` and the folder with ``+cases=DIR``. Samples come every 2 to 4 cycles, at random, except in the full-rate case.
+The unit testbench (``guard_search_tb``) feeds the samples of one case, written by the case generator in the model folder, and compares every ``estimate_strobe`` with the model's update. It checks the stretch, the sample count and the cycle (29 after the sample), ``estimate_valid``, ``mode``, ``guard``, ``timing`` and ``ffo``, and that no output changes without a strobe. It keeps its own copy of the quadrant code of every sample and checks every tap code that reaches back into the stretch against the sample D earlier, in every sample. It also checks, as the unit's own assertion does, that no tap word is late. You choose the case with ``+case=NAME`` and the folder with ``+cases=DIR``. A case file that cannot be read, or holds no samples, fails the run.
+
+Each case gives the spacing of its samples in cycles. Gaps longer than 255 cycles are written as idle words in the stimulus file.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Mode, guard
+     - Spacing (cycles)
      - Offset (1/4096)
      - SNR (dB)
      - Samples
      - Updates
    * - ``mode1_guard4_reset``
      - 1, 1/4
+     - 2 to 4 at random
      - +942
      - 12
      - 29,273 in two stretches
      - 5
    * - ``mode1_guard16_pause``
      - 1, 1/16
+     - 2 to 4 at random
      - -1679
      - 15
      - 24,123 in two stretches
      - 4
    * - ``mode2_guard8``
      - 2, 1/8
+     - 2 to 4 at random
      - +1516
      - 12
      - 26,472
      - 2
    * - ``mode2_guard32``
      - 2, 1/32
+     - 2 to 4 at random
      - -492
      - 15
      - 23,755
      - 2
    * - ``mode3_guard4_full_rate``
-     - 3, 1/4, one sample every second cycle
+     - 3, 1/4
+     - 2
      - -1188
      - 12
      - 59,434
      - 2
    * - ``mode3_guard16``
      - 3, 1/16
+     - 2 to 4 at random
      - +1843
      - 12
      - 39,796
      - 1
+   * - ``mode1_guard8_every9``
+     - 1, 1/8
+     - 9, the standby rate on the 75 MHz clock
+     - +1270
+     - 12
+     - 26,398
+     - 8
+   * - ``mode2_guard4_every3``
+     - 2, 1/4
+     - 3, the standby rate on the 24 MHz clock
+     - -737
+     - 12
+     - 27,888
+     - 2
+   * - ``mode3_guard8_random_gaps``
+     - 3, 1/8
+     - 2 to 40 at random
+     - +328
+     - 12
+     - 52,308
+     - 2
+   * - ``mode2_guard16_long_idle``
+     - 2, 1/16
+     - 2, with idle gaps of 2,000 to 8,000 cycles before slot 0, 15, 8 or 1 of every 190th window
+     - -1434
+     - 15
+     - 28,700
+     - 3
+   * - ``mode1_guard4_switching``
+     - 1, 1/4
+     - runs of 300 to 3,000 samples at 9, 2, 3, or 2 to 4 at random, each after an idle gap of up to 6,000 cycles
+     - +778
+     - 12
+     - 33,474 in two stretches
+     - 6
 
-In ``mode1_guard16_pause``, ``enable`` is low for 40 cycles after sample 9,000, so the estimate of the first stretch must be kept while the second stretch starts afresh. In ``mode1_guard4_reset``, ``reset`` is high for 40 cycles after sample 11,000 and must clear the outputs. In every case the first update came four symbol periods after the start of its stretch, its timing lay within 12 samples of the true start of the useful part, and ``ffo`` within 95 steps of the applied offset.
+In ``mode1_guard16_pause``, ``enable`` is low for 40 cycles after sample 9,000, so the estimate of the first stretch must be kept while the second stretch starts afresh. ``mode1_guard4_switching`` does the same after sample 14,000. In ``mode1_guard4_reset``, ``reset`` is high for 40 cycles after sample 11,000 and must clear the outputs. In every case the first update came four symbol periods after the start of its stretch, its timing lay within 12 samples of the true start of the useful part, and ``ffo`` within 95 steps of the applied offset.
 
-Every case passes in four-state simulation and in Verilator, both with the kit's SRAM model and with a behavioral model of the macro. A corrupted update and samples in consecutive cycles were each seen to fail.
+Every case passes in four-state simulation and in Verilator, both with the kit's SRAM model and with a behavioral model of the macro. A corrupted update and samples in consecutive cycles were each seen to fail, and samples in consecutive cycles also set off both schedule assertions.
 
-A trial synthesis at the ss corner gave 10,505 cells for the unit, 3,306 of them registers, and 688 cells for ``cordic_vector`` alone. Its estimate met the 13.333 ns clock. No layout was made.
+The sparse cases were also run against the earlier schedule, which read the words of window v + 2 after slot 15 of window v and so overwrote next words that the swap of window v + 1 had yet to use. It failed ``mode1_guard8_every9``, ``mode3_guard8_random_gaps``, ``mode2_guard16_long_idle`` and ``mode1_guard4_switching`` with wrong tap codes, and passed ``mode2_guard4_every3``, because it went wrong only when slot 0 came 7 or more cycles after slot 15. At an even spacing of 7 cycles only tap 0 was wrong, the updates still matched the model, and its own assertion stayed quiet, so the testbench's check of every tap code is the one that finds this fault.
+
+A trial synthesis of the unit at the ss corner, with the project's synthesis script, gave 9,184 cells, 3,558 of them registers. Its estimate met the 13.333 ns clock with 0.20 ns to spare, and the longest paths are the CORDIC's iterations. No layout was made.
