@@ -31,7 +31,7 @@ The plan was reviewed against the requirements before any design work, by reads 
      - Every delay is a multiple of four words, so all 21 accesses of a 16-sample window fall on one history macro.
      - minor
      - Each macro's schedule fits 21 accesses in 32 cycles, alternating by window.
-     - Guard search unit bench in mode 3 with a quarter guard at the full sample rate, with an assertion that no tap word is late.
+     - Guard search unit bench in mode 3 with a quarter guard at the full sample rate, and cases with sparse and irregular spacing, with assertions that no tap word is late and no write falls in a read burst, and a check of every tap code.
    * - R5
      - ``dem_ffo`` sampled on ``clk_dem`` while it changes can read a value that was never sent.
      - minor
