@@ -1,0 +1,273 @@
+# Core clock insertion and skew
+
+source flow/settings.tcl
+
+# Pick the inputs from the environment
+proc input {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set database [input CLOCK_REPORT_DB build/flow/cts_trial.odb]
+set spef [input CLOCK_REPORT_SPEF ""]
+set report_file [input CLOCK_REPORT_FILE build/owncheck/clock_report/clock_report.rpt]
+
+# Limits of the specification, in ns
+set insertion_limit 3.5
+set skew_limit 0.6
+set crossing_limit 0.6
+
+file mkdir [file dirname $report_file]
+set report [open $report_file w]
+set misses 0
+set unmeasured 0
+
+proc note {text} {
+    puts $text
+    puts $::report $text
+}
+
+# Count anything that cannot be measured as a failure
+proc unmeasured {text} {
+    note "clock report: cannot measure: $text"
+    incr ::unmeasured
+}
+
+proc finish {} {
+    if {$::misses == 0 && $::unmeasured == 0} {
+        note "clock report: PASS"
+        close $::report
+        exit 0
+    }
+    note "clock report: FAIL ($::misses over a limit, $::unmeasured not measured)"
+    close $::report
+    exit 1
+}
+
+proc verdict {value limit} {
+    if {$value <= $limit} {
+        return "within"
+    }
+    incr ::misses
+    return "OVER"
+}
+
+# Read the layout with its clock tree
+note "clock report: database $database"
+if {![file exists $database]} {
+    unmeasured "no database $database"
+    finish
+}
+read_kit
+if {[file extension $database] eq ".def"} {
+    read_def $database
+} else {
+    read_db $database
+}
+source $platform_rc
+
+# Give every clock its built tree and every net its parasitics
+proc load_parasitics {} {
+    global spef
+    set_propagated_clock [all_clocks]
+    if {$spef ne ""} {
+        if {![file exists $spef]} {
+            unmeasured "no parasitics file $spef"
+            finish
+        }
+        read_spef $spef
+        note "clock report: parasitics from $spef"
+    } else {
+        estimate_parasitics -placement
+        note "clock report: parasitics estimated from the placement"
+    }
+    check_annotation
+}
+
+# Refuse a clock net whose driver has no parasitics or only part of them
+proc check_annotation {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set text [sta::redirect_string_end]
+    set clock_drivers {}
+    foreach line [split $text "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} {
+            continue
+        }
+        set object [get_pins -quiet $name]
+        if {[llength $object] == 0} {
+            set object [get_ports -quiet $name]
+        }
+        if {[llength $object] == 1 && [llength [get_property $object clocks]] > 0} {
+            lappend clock_drivers $name
+        }
+    }
+    if {[llength $clock_drivers] > 0} {
+        unmeasured "[llength $clock_drivers] clock net drivers lack parasitics, such as [lrange $clock_drivers 0 2]"
+        finish
+    }
+}
+
+# Read the clock arrival at a pin, failing on a pin that no clock reaches
+proc clock_arrival {pin} {
+    set value [get_property $pin arrival_max_rise]
+    if {![string is double -strict $value] || abs($value) > 1.0e6} {
+        unmeasured "no clock arrival at [get_full_name $pin]"
+        return ""
+    }
+    return $value
+}
+
+# Latest and earliest arrival over every sink of a clock, with the pins that give them
+proc sink_spread {clock} {
+    set pins [all_registers -clock $clock -clock_pins]
+    if {[llength $pins] == 0} {
+        unmeasured "$clock reaches no register"
+        return {}
+    }
+    set latest -1.0e9
+    set earliest 1.0e9
+    set latest_pin ""
+    set earliest_pin ""
+    foreach pin $pins {
+        set arrival [clock_arrival $pin]
+        if {$arrival eq ""} {
+            continue
+        }
+        if {$arrival > $latest} {
+            set latest $arrival
+            set latest_pin [get_full_name $pin]
+        }
+        if {$arrival < $earliest} {
+            set earliest $arrival
+            set earliest_pin [get_full_name $pin]
+        }
+    }
+    return [list [llength $pins] $earliest $earliest_pin $latest $latest_pin]
+}
+
+# Check that clk_core starts at the switch's root buffer and runs from the given pin
+proc check_core_clock {mode port} {
+    set clock [get_clocks -quiet clk_core]
+    if {[llength $clock] == 0} {
+        unmeasured "no clk_core in the constraints"
+        finish
+    }
+    set source [get_full_name [get_property $clock sources]]
+    if {$source ne "u_clock_switch.u_root/X" || ![get_property $clock is_generated]
+        || ![get_property $clock is_propagated] || [llength [get_clocks -quiet $port]] == 0} {
+        unmeasured "clk_core is not a propagated clock generated from $port at u_clock_switch.u_root/X ($source)"
+        finish
+    }
+
+    # The switch's own delay, from the pin to the root buffer's output
+    set switch_delay [clock_arrival [get_pins u_clock_switch.u_root/X]]
+    if {$switch_delay eq "" || $switch_delay <= 0.0} {
+        unmeasured "no delay from $port through the switch"
+        finish
+    }
+    note [format "%s: %s reaches the root buffer's output after %.3f ns" $mode $port $switch_delay]
+}
+
+# Refuse a layout whose root buffer still drives the sinks directly
+proc check_tree {} {
+    set root_net [get_nets -quiet -of_objects [get_pins u_clock_switch.u_root/X]]
+    if {[llength $root_net] != 1} {
+        unmeasured "no net on u_clock_switch.u_root/X"
+        finish
+    }
+    set loads [llength [get_pins -quiet -of_objects $root_net -filter "direction==input"]]
+    if {$loads > 64} {
+        unmeasured "the root buffer drives $loads pins, so no clock tree is built"
+        finish
+    }
+}
+
+# Insertion from the pin through the switch, with the derates, and skew without them
+proc report_mode {mode port} {
+    global insertion_limit skew_limit
+    check_core_clock $mode $port
+    check_tree
+    set spread [sink_spread clk_core]
+    if {[llength $spread] == 0} {
+        return
+    }
+    lassign $spread sinks earliest earliest_pin latest latest_pin
+    note [format "%s: insertion from %s to %d sinks, %.3f to %.3f ns (latest %s), limit %.1f ns: %s" \
+              $mode $port $sinks $earliest $latest $latest_pin $insertion_limit [verdict $latest $insertion_limit]]
+
+    unset_timing_derate
+    lassign [sink_spread clk_core] sinks earliest earliest_pin latest latest_pin
+    set skew [expr {$latest - $earliest}]
+    note [format "%s: without derates, insertion %.3f to %.3f ns and skew %.3f ns (%s to %s), limit %.1f ns: %s" \
+              $mode $earliest $latest $skew $earliest_pin $latest_pin $skew_limit [verdict $skew $skew_limit]]
+}
+
+# Clock pin of the register that owns a path's start or end pin
+proc register_clock_pin {pin} {
+    set cell [get_cells -quiet -of_objects $pin]
+    if {[llength $cell] == 0} {
+        return ""
+    }
+    return [get_pins -quiet -of_objects $cell -filter "is_register_clock==1"]
+}
+
+# clk_cfg against clk_core at the registers of the register crossing, both ways, without derates
+proc report_crossing {} {
+    global crossing_limit
+    set pairs 0
+    set worst 0.0
+    set worst_text ""
+    foreach {from to} {clk_cfg clk_core clk_core clk_cfg} {
+        set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -group_path_count 100000 \
+                       -endpoint_path_count 64 -unique_paths_to_endpoint]
+        foreach path $paths {
+            set launch [register_clock_pin [get_property $path startpoint]]
+            set capture [register_clock_pin [get_property $path endpoint]]
+            if {[llength $launch] != 1 || [llength $capture] != 1} {
+                continue
+            }
+            set launch_arrival [clock_arrival $launch]
+            set capture_arrival [clock_arrival $capture]
+            if {$launch_arrival eq "" || $capture_arrival eq ""} {
+                continue
+            }
+            set difference [expr {$capture_arrival - $launch_arrival}]
+            incr pairs
+            if {abs($difference) > abs($worst) || $worst_text eq ""} {
+                set worst $difference
+                set worst_text [format "%s (%s, %.3f ns) to %s (%s, %.3f ns)" [get_full_name $launch] $from \
+                                    $launch_arrival [get_full_name $capture] $to $capture_arrival]
+            }
+        }
+    }
+    if {$pairs == 0} {
+        unmeasured "no register pair between clk_cfg and clk_core"
+        return
+    }
+    note [format "acquisition: clk_cfg to clk_core at %d crossing register pairs, worst %.3f ns from %s, limit %.1f ns: %s" \
+              $pairs $worst $worst_text $crossing_limit [verdict [expr {abs($worst)}] $crossing_limit]]
+}
+
+# Acquisition: clk_core from clk_pll, and the register crossing
+set_mode acquisition
+read_sdc constraints/acquisition.sdc
+load_parasitics
+report_mode acquisition clk_pll
+report_crossing
+
+# Monitor: clk_core from clk_ref, in a scene of its own with the same libraries
+set libraries {}
+foreach library [get_libs *] {
+    lappend libraries [get_name $library]
+}
+set_mode monitor
+read_sdc constraints/monitor.sdc
+define_scene monitor -mode monitor -liberty $libraries
+load_parasitics
+report_mode monitor clk_ref
+
+finish
