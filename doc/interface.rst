@@ -171,7 +171,7 @@ Test
    * - ``test_mode``
      - in
      - 1
-     - 0 in operation. 1 puts ``clk_ref`` on every clock tree.
+     - 0 in operation. 1 puts ``clk_ref`` on every clock tree and takes every asynchronous clear from ``core_rst_n``, which must then stay high while scan data shifts. Change ``test_mode`` only while ``core_rst_n`` is low.
    * - ``scan_en``
      - in
      - 1

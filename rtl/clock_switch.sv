@@ -14,6 +14,8 @@ module clock_switch (
   logic pll_leg_clk;
   logic pll_leg_rst_n;
   logic ref_leg_rst_n;
+  logic pll_leg_clear_n;
+  logic ref_leg_clear_n;
   logic want_pll;
   logic ref_enable;
   logic pll_grant_next;
@@ -50,6 +52,22 @@ module clock_switch (
     .reset_n_out (pll_leg_rst_n)
   );
 
+  // Clear the legs from core_rst_n alone in test mode. The reset
+  // synchronizers stand on the scan chains and would clear at random.
+  reset_mux u_ref_leg_reset_mux (
+    .reset_n_functional (ref_leg_rst_n),
+    .reset_n_test       (core_rst_n),
+    .test_mode          (test_mode),
+    .reset_n_out        (ref_leg_clear_n)
+  );
+
+  reset_mux u_pll_leg_reset_mux (
+    .reset_n_functional (pll_leg_rst_n),
+    .reset_n_test       (core_rst_n),
+    .test_mode          (test_mode),
+    .reset_n_out        (pll_leg_clear_n)
+  );
+
   // Decode the request, test mode wins
   sky130_fd_sc_hd__nor2b_1 u_want_pll (
     .A   (test_mode),
@@ -60,7 +78,7 @@ module clock_switch (
   // Enable ref once the pll leg reads off
   synchronizer_clear u_pll_state_sync (
     .clk      (clk_ref),
-    .clear_n  (ref_leg_rst_n),
+    .clear_n  (ref_leg_clear_n),
     .data_in  (pll_on),
     .data_out (pll_on_seen)
   );
@@ -82,14 +100,14 @@ module clock_switch (
   sky130_fd_sc_hd__dfrtn_1 u_ref_state (
     .CLK_N   (clk_ref),
     .D       (pll_grant_next),
-    .RESET_B (ref_leg_rst_n),
+    .RESET_B (ref_leg_clear_n),
     .Q       (pll_grant)
   );
 
   // Enable pll once the ref leg reads off
   synchronizer_clear u_ref_state_sync (
     .clk      (pll_leg_clk),
-    .clear_n  (pll_leg_rst_n),
+    .clear_n  (pll_leg_clear_n),
     .data_in  (pll_grant),
     .data_out (pll_enable)
   );
@@ -98,7 +116,7 @@ module clock_switch (
   sky130_fd_sc_hd__dfrtn_1 u_pll_state (
     .CLK_N   (pll_leg_clk),
     .D       (pll_enable),
-    .RESET_B (pll_leg_rst_n),
+    .RESET_B (pll_leg_clear_n),
     .Q       (pll_on)
   );
 
@@ -145,7 +163,7 @@ module clock_switch (
   sky130_fd_sc_hd__dfrtn_1 u_ref_on (
     .CLK_N   (clk_ref),
     .D       (ref_enable),
-    .RESET_B (ref_leg_rst_n),
+    .RESET_B (ref_leg_clear_n),
     .Q       (ref_on)
   );
 

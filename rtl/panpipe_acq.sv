@@ -77,6 +77,7 @@ module panpipe_acq #(
   logic        ref_rst_n;
   logic [3:0]  reset_hold_count;
   logic        ref_reset;
+  logic        core_clear_n;
   logic        core_rst_n_sync;
   logic        reset;
   logic        dem_reset;
@@ -218,10 +219,18 @@ module panpipe_acq #(
     .ref_active (ref_active)
   );
 
-  // Bring the reset onto clk_core
+  // Bring the reset onto clk_core. In test mode core_rst_n clears the
+  // synchronizer in place of ref_reset, which shifts scan data there.
+  reset_mux u_core_reset_mux (
+    .reset_n_functional (~ref_reset),
+    .reset_n_test       (core_rst_n),
+    .test_mode          (test_mode),
+    .reset_n_out        (core_clear_n)
+  );
+
   reset_sync u_core_reset_sync (
     .clk         (clk_core),
-    .reset_n_in  (~ref_reset),
+    .reset_n_in  (core_clear_n),
     .reset_n_out (core_rst_n_sync)
   );
 

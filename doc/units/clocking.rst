@@ -35,6 +35,9 @@ Every cell of the switch is instantiated by hand, so that synthesis keeps it and
    * - ``u_ref_reset_sync``, ``u_pll_reset_sync``
      - ``reset_sync``
      - release each leg on its own clock
+   * - ``u_ref_leg_reset_mux``, ``u_pll_leg_reset_mux``
+     - ``reset_mux`` (``sky130_fd_sc_hd__mux2_1``)
+     - clear each leg's flops from ``core_rst_n`` in test mode
    * - ``u_want_pll``, ``u_ref_enable``, ``u_pll_grant_logic``, ``u_ref_gate_enable``, ``u_pll_gate_enable``
      - ``nor2b_1``, ``nor3b_1``, ``and2b_1``, ``or2_1``, ``and2b_1``
      - enable decoding and the test-mode force
@@ -43,7 +46,7 @@ The ``clk_ref`` leg is enabled when the select asks for ``clk_ref`` and the ``cl
 
 The low phase of ``clk_core`` at a switch therefore lasts at least two periods of the new clock: 26.67 ns on the way to ``clk_pll`` and 83.3 ns on the way to ``clk_ref``. Every high phase is a full high phase of its own leg.
 
-The switch's flops are cleared by ``core_rst_n`` asynchronously and released on their own leg clock through ``u_ref_reset_sync`` and ``u_pll_reset_sync``. This is the only place in the block where a reset acts without a clock. With ``clk_pll`` stopped, the ``clk_pll`` leg stays cleared and off, and the ``clk_ref`` leg gives its first pulse on the second or third ``clk_ref`` edge after ``core_rst_n`` rises, depending on the phase of the release.
+The switch's flops are cleared by ``core_rst_n`` asynchronously and released on their own leg clock through ``u_ref_reset_sync`` and ``u_pll_reset_sync``, so the switch settles while ``clk_pll`` is stopped. With ``clk_pll`` stopped, the ``clk_pll`` leg stays cleared and off, and the ``clk_ref`` leg gives its first pulse on the second or third ``clk_ref`` edge after ``core_rst_n`` rises, depending on the phase of the release.
 
 Switching to clk_pll
 --------------------
@@ -159,6 +162,47 @@ With ``test_mode`` = 1 every register is clocked from ``clk_ref``.
 
 The ``clk_pll`` leg gate keeps ``clk_pll`` itself on its clock input, so the ``clk_core`` path has no mux. The search-unit gates take ``scan_en`` on their test enable, so that they pass the clock while the chains shift. ``scan_out`` is 0 in the RTL, and the chains are stitched in the layout.
 
+Every synchronizer has both stages on one clock and one edge, and its first stage drives only its second stage. The chain stitching can therefore keep each pair together, with the second stage straight after the first, and must do so, because a chain that ends on a first stage loads it with the ``scan_out`` path and shortens its settling time.
+
+Clears in test mode
+~~~~~~~~~~~~~~~~~~~
+
+The reset synchronizers and ``ref_reset`` are scan flops, so they take scan data while the chains shift. A clear that one of them drives would then act at random. In test mode every asynchronous clear therefore comes from the ``core_rst_n`` port, either directly or through a ``reset_mux`` (``sky130_fd_sc_hd__mux2_1``) that ``test_mode`` switches. You must hold ``core_rst_n`` high while the chains shift. In capture you can pulse it to clear these flops. Change ``test_mode`` only while ``core_rst_n`` is low, with at least one ``clk_ref`` edge before and after the change, because the change also moves the clocks of the ``clk_pll`` leg and of the core, and the clears must hold across it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops cleared without a clock
+     - Clock
+     - Clear in operation
+     - Clear in test mode
+   * - ``u_ref_reset_sync``, ``u_clock_switch.u_ref_reset_sync``
+     - ``clk_ref``
+     - ``core_rst_n``
+     - ``core_rst_n``
+   * - ``u_register_port.u_cfg_reset_sync``
+     - ``clk_cfg`` tree
+     - ``core_rst_n``
+     - ``core_rst_n``
+   * - ``u_clock_switch.u_pll_reset_sync``
+     - ``clk_pll`` leg
+     - ``core_rst_n``
+     - ``core_rst_n``
+   * - ``u_clock_switch.u_pll_state_sync``, ``u_ref_state``, ``u_ref_on``
+     - ``clk_ref``
+     - ``u_clock_switch.u_ref_reset_sync``
+     - ``core_rst_n`` through ``u_clock_switch.u_ref_leg_reset_mux``
+   * - ``u_clock_switch.u_ref_state_sync``, ``u_pll_state``
+     - ``clk_pll`` leg
+     - ``u_clock_switch.u_pll_reset_sync``
+     - ``core_rst_n`` through ``u_clock_switch.u_pll_leg_reset_mux``
+   * - ``u_core_reset_sync``
+     - ``clk_core``
+     - ``ref_reset``
+     - ``core_rst_n`` through ``u_core_reset_mux``
+
+These are 17 flops, the two stages of five reset synchronizers and two state synchronizers and the three falling-edge flops of the switch. Every other register of the block is reset synchronously.
+
 Resets
 ------
 
@@ -182,7 +226,7 @@ While ``core_rst_n`` is low, ``clk_core`` is stopped, so the outputs on ``clk_co
      - Clears the AXI channel logic only. An access already forwarded to the register file completes there and its answer is dropped. No address is taken until it has completed. Registers, the class table and the core clock are unchanged.
      - none
 
-The clock switch's own flops are the only ones that a reset clears without a clock. The register port's request flop on ``clk_cfg`` is cleared synchronously, and the controller ignores the request while the ``clk_cfg`` side's reset synchronizer still reads in reset. A request left over from before a reset, with ``clk_cfg`` stopped, can therefore not move the core to a stopped ``clk_pll``.
+Only the 17 flops listed under Clears in test mode are cleared without a clock. The register port's request flop on ``clk_cfg`` is cleared synchronously, and the controller ignores the request while the ``clk_cfg`` side's reset synchronizer still reads in reset. A request left over from before a reset, with ``clk_cfg`` stopped, can therefore not move the core to a stopped ``clk_pll``.
 
 A FIFO's drops at a full FIFO are counted in Gray code on the write side and passed across through ``u_drop_count_sync``. Only a read-side reset clears that count, because the read side is then already in reset and does not count the jump.
 
@@ -225,7 +269,7 @@ Synchronizers
    * - ``u_ref_reset_sync``
      - ``clk_ref``
    * - ``u_core_reset_sync``
-     - ``clk_core``, from ``ref_reset``
+     - ``clk_core``, from ``ref_reset`` through ``u_core_reset_mux``
    * - ``u_register_port.u_cfg_reset_sync``
      - ``clk_cfg``
    * - ``u_clock_switch.u_ref_reset_sync``, ``u_clock_switch.u_pll_reset_sync``
@@ -234,7 +278,7 @@ Synchronizers
 Verification
 ------------
 
-The unit testbenches in ``tests/unit`` cover this page. ``clocking_tb`` runs the switch alone: a reset with ``clk_pll`` stopped, 20 switches each way at random ``clk_pll`` phases, a directed switch whose first ``clk_pll`` edge comes 0.1 ns after the ``clk_ref`` enable falls, a reset taken on ``clk_pll`` with ``clk_pll`` then stopped, and test mode. It fails on any unknown ``clk_core`` and on any high or low phase shorter than that of ``clk_pll``. ``input_fifo_tb`` streams numbered words, overflows the FIFO, and resets each side at random phases with both read clocks, and it fails on a repeated, reordered or unknown word. ``register_port_tb`` runs the whole block with the cell and SRAM models and checks the register rules, both switches, each reset alone with a held write answer, and a reset with ``clk_pll`` and ``clk_cfg`` stopped.
+The unit testbenches in ``tests/unit`` cover this page. ``clocking_tb`` runs the switch alone: a reset with ``clk_pll`` stopped, 20 switches each way at random ``clk_pll`` phases, a directed switch whose first ``clk_pll`` edge comes 0.1 ns after the ``clk_ref`` enable falls, a reset taken on ``clk_pll`` with ``clk_pll`` then stopped, and test mode. In test mode it drives the outputs of the leg reset synchronizers at random for 64 ``clk_ref`` cycles, as a shift does, and pulses ``core_rst_n``. Every clear in the switch must then equal ``core_rst_n``, and the ``clk_pll`` leg's flops must be clocked by ``clk_ref`` with ``clk_pll`` stopped. Last, it shows that the same outputs reach the clears with ``test_mode`` at 0. It fails on any unknown ``clk_core``, on any high or low phase shorter than that of ``clk_pll``, and on any of these test-mode checks. ``input_fifo_tb`` streams numbered words, overflows the FIFO, and resets each side at random phases with both read clocks, and it fails on a repeated, reordered or unknown word. ``register_port_tb`` runs the whole block with the cell and SRAM models and checks the register rules, both switches, each reset alone with a held write answer, and a reset with ``clk_pll`` and ``clk_cfg`` stopped.
 
 .. list-table::
    :header-rows: 1

@@ -45,7 +45,7 @@ Top level and its modules
    * - ``axi_slave``, ``register_file``, ``switch_controller`` (in ``register_port``)
      - ``rtl/NAME.sv``
      - ``clk_cfg``; ``clk_core``; ``clk_core``
-   * - wrappers: ``clock_gate``, ``clock_mux``, ``synchronizer``, ``synchronizer_clear``, ``reset_sync``, ``sram_512x32``
+   * - wrappers: ``clock_gate``, ``clock_mux``, ``synchronizer``, ``synchronizer_clear``, ``reset_sync``, ``reset_mux``, ``sram_512x32``
      - ``rtl/NAME.sv``
      -
 

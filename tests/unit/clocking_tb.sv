@@ -29,6 +29,7 @@ module clocking_tb;
   realtime shortest_low = 1.0e9;
   realtime longest_low = 0.0;
   realtime shortest_gap = 1.0e9;
+  logic [1:0] scan_bits;
 
   clock_switch dut (
     .clk_pll    (clk_pll),
@@ -98,6 +99,27 @@ module clocking_tb;
     if (($realtime - first) / 4.0 < expected - 0.002 || ($realtime - first) / 4.0 > expected + 0.002) begin
       errors++;
       $display("%t clk_core period %0.3f ns on %s, expected %0.3f", $realtime, ($realtime - first) / 4.0, name, expected);
+    end
+  endtask
+
+  // Compare every asynchronous clear of the switch with core_rst_n
+  task automatic check_clears(input string when);
+    logic [6:0] clears;
+    clears = {dut.u_ref_reset_sync.reset_n_in, dut.u_pll_reset_sync.reset_n_in, dut.u_pll_state_sync.clear_n,
+              dut.u_ref_state_sync.clear_n, dut.u_ref_state.RESET_B, dut.u_pll_state.RESET_B, dut.u_ref_on.RESET_B};
+    if (clears !== {7{core_rst_n}}) begin
+      errors++;
+      $display("%t clears %b with core_rst_n %b %s", $realtime, clears, core_rst_n, when);
+    end
+  endtask
+
+  // Check that the clk_pll leg's flops take clk_ref
+  task automatic check_leg_clock(input string when);
+    logic [2:0] clocks;
+    clocks = {dut.u_pll_reset_sync.clk, dut.u_ref_state_sync.clk, dut.u_pll_state.CLK_N};
+    if (clocks !== {3{clk_ref}}) begin
+      errors++;
+      $display("%t clk_pll leg clocks %b with clk_ref %b %s", $realtime, clocks, clk_ref, when);
     end
   endtask
 
@@ -185,6 +207,42 @@ module clocking_tb;
     repeat (4) @(posedge clk_ref);
     check_period(41.666, "clk_ref in test mode");
     $display("clocking_tb: test mode done");
+
+    // Drive the leg reset synchronizers' outputs at random, as scan shift
+    // does, and pulse core_rst_n now and then. Each clear must follow core_rst_n.
+    pll_running = 1'b0;
+    for (int cycle = 0; cycle < 64; cycle++) begin
+      @(negedge clk_ref);
+      scan_bits = 2'($urandom);
+      force dut.ref_leg_rst_n = scan_bits[0];
+      force dut.pll_leg_rst_n = scan_bits[1];
+      core_rst_n = (cycle % 8 != 5);
+      #1;
+      check_clears("in test mode");
+      check_leg_clock("in test mode, clock low");
+      @(posedge clk_ref);
+      #1;
+      check_clears("in test mode");
+      check_leg_clock("in test mode, clock high");
+    end
+    $display("clocking_tb: clears in test mode done");
+
+    // Show that the same outputs reach the clears in operation, so that the
+    // check above can fail
+    checking = 1'b0;
+    @(negedge clk_ref);
+    test_mode = 1'b0;
+    core_rst_n = 1'b1;
+    force dut.ref_leg_rst_n = 1'b0;
+    force dut.pll_leg_rst_n = 1'b0;
+    #1;
+    if (dut.u_ref_state.RESET_B !== 1'b0 || dut.u_pll_state_sync.clear_n !== 1'b0 || dut.u_pll_state.RESET_B !== 1'b0) begin
+      errors++;
+      $display("%t clears do not follow the leg reset synchronizers in operation", $realtime);
+    end
+    release dut.ref_leg_rst_n;
+    release dut.pll_leg_rst_n;
+    $display("clocking_tb: clears in operation done");
 
     $display("clocking_tb: shortest high %0.3f ns, shortest low %0.3f ns, shortest low at a switch %0.3f ns, longest low %0.3f ns",
              shortest_high, shortest_low, shortest_gap, longest_low);
