@@ -1,7 +1,7 @@
 // Panpipe-ACQ top level
 
 module panpipe_acq #(
-  parameter int CANDIDATES = 32
+  parameter int CANDIDATES = 48
 ) (
   // clocks and resets
   input  logic         clk_pll,
