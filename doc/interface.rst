@@ -211,7 +211,7 @@ Every register is 32 bits wide. Bits not listed read 0 and ignore writes. Byte l
    * - 0x008
      - ``SEARCH``
      - RW
-     - 0x000003C0
+     - 0x000004C0
      - [7:0] ``first_offset``: lowest candidate offset in bins, two's complement. [11:8] ``passes``: number of passes (0 acts as 1). [16] ``start``: writing 1 starts a frequency search; reads 0.
    * - 0x00C
      - ``STATUS``

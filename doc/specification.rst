@@ -167,7 +167,7 @@ The core takes one bin in every core cycle and one sample in every second core c
      - wrappers around kit cells and macros
      -
 
-``CANDIDATES`` sets the size of the frequency search. It may be 16 to 48, and is 48: at the first synthesis the block had 32,543 cells with 32 candidates, and each group of eight candidates adds about 1,100, so 48 comes nearest 38,000 (39,318 cells at synthesis). A search of plus or minus 64 bins (129 offsets) then takes three passes (five at 32, nine at 16), one per symbol after the first, and ``SEARCH.passes`` resets to 3.
+``CANDIDATES`` sets the size of the frequency search. It may be 16 to 48 in steps of eight, and is 40. At synthesis the block had 25,884, 30,296, 32,543, 37,263 and 39,318 cells with 16, 24, 32, 40 and 48 candidates, so 40 comes nearest 38,000. A search of plus or minus 64 bins (129 offsets) then takes four passes (five at 32, nine at 16), one per symbol after the first, and ``SEARCH.passes`` resets to 4.
 
 Memories
 --------

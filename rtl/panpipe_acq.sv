@@ -1,7 +1,7 @@
 // Panpipe-ACQ top level
 
 module panpipe_acq #(
-  parameter int CANDIDATES = 48
+  parameter int CANDIDATES = 40
 ) (
   // clocks and resets
   input  logic         clk_pll,

@@ -105,7 +105,7 @@ module register_file (
       tmcc_enable <= 1'b0;
       fft_mode <= 2'd0;
       first_offset <= 8'hC0;
-      passes <= 4'd3;
+      passes <= 4'd4;
       class_pointer <= 9'd0;
     end else if (perform_write) begin
       case (address_captured)

@@ -34,7 +34,7 @@ package panpipe_bench_pkg;
   localparam logic [11:0] ADDR_CORE_CYCLES = 12'h080;
 
   localparam logic [31:0] ID_VALUE = 32'h50414351;
-  localparam logic [31:0] SEARCH_RESET = 32'h000003C0;
+  localparam logic [31:0] SEARCH_RESET = 32'h000004C0;
 
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
