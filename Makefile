@@ -1,0 +1,101 @@
+# Panpipe-ACQ build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+include tools/tools.mk
+
+TOP := panpipe_acq
+CONFIG := signoff/$(TOP).toml
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := $(wildcard constraints/*.sdc constraints/*.tcl)
+
+# Run-time copies of the SRAM views
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+KIT_VIEWS := build/kit/$(SRAM).lib build/kit/$(SRAM).lef
+
+.PHONY: kit
+kit: $(KIT_VIEWS)
+
+$(KIT_VIEWS) &: flow/kit_views.py
+	python3 flow/kit_views.py build/kit
+
+# Synthesis
+SYNTH_NETLIST := build/synth/$(TOP).v
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL) $(SDC) design.json tools/synth.tcl tools/tools.mk $(KIT_VIEWS)
+	rm -rf build/synth
+	mkdir -p build/synth
+	$(SYNTHESIS) $(TOP) build/synth constraints/acquisition.sdc $(RTL) 2>&1 | tee build/synth/synth.log
+	test -s $@
+
+# Floorplan, placement and the trial clock tree
+-include flow/flow.mk
+
+# Equivalence of the last netlist through global placement, with its scan chains stitched, and the RTL
+PLACED_NETLIST ?= $(FLOW_RESULTS)/scan/$(TOP).v
+PLACED_DEF ?= $(FLOW_RESULTS)/stitch.def
+
+# The stitching stage writes its DEF beside its database
+$(FLOW_RESULTS)/stitch.def: $(FLOW_RESULTS)/stitch.odb
+
+EQUIVALENCE_DIR ?= build/equivalence
+
+.PHONY: equivalence
+equivalence: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	$(EQUIVALENCE) $(PLACED_NETLIST) build/synth/stages $(EQUIVALENCE_DIR)
+
+# Constraints and taps on the placed layout
+.PHONY: early
+early: $(PLACED_DEF) $(KIT_VIEWS)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out build/signoff_early
+
+# Lock, design and the testbench on the RTL
+SIGNOFF_JOBS ?= 4
+
+.PHONY: bench
+bench: $(KIT_VIEWS)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff_bench
+
+# Mutants of the RTL against the testbench, in CI since the testbench passes
+.PHONY: mutants
+mutants: $(KIT_VIEWS)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out build/signoff_mutants
+
+# Macros and supplies of the placed layout
+.PHONY: placed-layout
+placed-layout: $(PLACED_DEF) $(KIT_VIEWS)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D layout=$(basename $(PLACED_DEF)) --only macros,grid --out build/signoff_placed
+
+# Everything that CI runs; each step runs even where an earlier one failed, and any failure fails
+.PHONY: ci
+ci:
+	$(MAKE) -k bench mutants synth place check-floorplan placed-layout equivalence early
+
+# The project's own checks: scan shift through every chain, no unknown output after reset, the
+# switchover test and the clock report, on the RTL and on the netlist and parasitics that the
+# sign-off run writes from the final layout
+SIGNOFF_OUT := build/signoff/$(TOP)
+FINAL_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
+FINAL_SPEF ?= $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
+
+.PHONY: owncheck
+owncheck:
+	python3 tests/scan/run.py --netlist $(FINAL_NETLIST) --chains $(FLOW_RESULTS)/scan/chains.txt
+	python3 tests/xcheck/run.py
+	python3 tests/xcheck/run.py --netlist $(FINAL_NETLIST) --flop-delay
+	python3 tests/switchover/run.py
+	python3 tests/switchover/run.py --netlist $(FINAL_NETLIST) --flop-delay
+	python3 tests/clock_report/run.py --db $(firstword $(FINAL_LAYOUT)) --spef $(FINAL_SPEF)
+
+# The whole sign-off run on the final layout, then the project's own checks; either failing fails
+FINAL_LAYOUT ?= $(FLOW_RESULTS)/final.def $(FLOW_RESULTS)/final.gds
+
+.PHONY: signoff
+signoff: $(SYNTH_NETLIST) $(FINAL_LAYOUT) $(KIT_VIEWS)
+	status=0; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; $(MAKE) -k owncheck || status=1; exit $$status
