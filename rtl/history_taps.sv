@@ -171,9 +171,13 @@ module history_taps (
   end
 
   // assemble the signs of one window
+  // Each slot is written under a constant select. Yosys writes a variable one as a part-select
+  // with a negative start, which Verilator 5.046 reads wrongly when it simulates that output.
   always_ff @(posedge clk) begin
-    if (stage_valid) begin
-      assembly[2*stage_count[3:0] +: 2] <= stage_signs;
+    for (int slot = 0; slot < 16; slot++) begin
+      if (stage_valid && stage_count[3:0] == 4'(slot)) begin
+        assembly[2*slot +: 2] <= stage_signs;
+      end
     end
   end
 
