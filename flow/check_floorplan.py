@@ -39,8 +39,15 @@ def item(name, ok, detail):
     print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}", flush=True)
 
 
+# Boxes that only touch do not overlap: coordinates come from database units through
+# floating point, so edges that meet may differ by a fraction of a unit.
+EDGE_TOLERANCE = 0.001
+
+
 def overlaps(a, b):
-    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+    tolerance = EDGE_TOLERANCE
+    return (a[0] < b[2] - tolerance and b[0] < a[2] - tolerance
+            and a[1] < b[3] - tolerance and b[1] < a[3] - tolerance)
 
 
 def read_settings(path):

@@ -1,4 +1,4 @@
-# Layout stages from floorplan to the trial clock tree
+# Layout stages from floorplan to GDS
 # LAYOUT comes from tools/tools.mk. A stage is redone when the content of its inputs changes: each
 # stage keeps a hash of its inputs, which is rewritten only when it differs.
 
@@ -6,6 +6,7 @@ FLOW_RESULTS ?= build/flow
 FLOW_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/panpipe_acq.v)
 FLOW_SDC ?= constraints/acquisition.sdc
 PICTURE_TOOL ?= openroad -no_init -exit
+PYTHON_EXE ?= python3
 
 export FLOW_RESULTS FLOW_NETLIST FLOW_SDC
 
@@ -21,13 +22,22 @@ scan_inputs := flow/scan_replace.tcl $(FLOW_SETTINGS) $(FLOW_RESULTS)/pdn.odb
 place_inputs := flow/place.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) $(FLOW_RESULTS)/scan.odb
 cts_trial_inputs := flow/cts_trial.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) $(FLOW_RESULTS)/place.odb
 picture_inputs := flow/picture.tcl $(FLOW_SETTINGS) $(FLOW_RESULTS)/place.def
+stitch_inputs := flow/scan_stitch.tcl $(FLOW_SETTINGS) constraints/shift.sdc $(FLOW_RESULTS)/place.odb
+cts_inputs := flow/cts.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) $(FLOW_RESULTS)/stitch.odb
+route_inputs := flow/route.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) $(FLOW_RESULTS)/cts.odb
+gds_inputs := flow/gds.py $(FLOW_RESULTS)/final.def
 
-.PHONY: floorplan place cts-trial check-floorplan picture flow-hash-force
+.PHONY: floorplan place cts-trial check-floorplan picture flow-hash-force scan cts route gds final
 
 floorplan: $(FLOW_RESULTS)/scan.odb
 place: $(FLOW_RESULTS)/place.odb
 cts-trial: $(FLOW_RESULTS)/cts_trial.odb
 picture: $(FLOW_RESULTS)/panpipe_acq.png
+scan: $(FLOW_RESULTS)/stitch.odb
+cts: $(FLOW_RESULTS)/cts.odb
+route: $(FLOW_RESULTS)/final.odb
+gds: $(FLOW_RESULTS)/final.gds
+final: $(FLOW_RESULTS)/final.def $(FLOW_RESULTS)/final.gds
 
 # Rewrite a stage's input hash only when the content of its inputs has changed
 $(FLOW_RESULTS)/%.hash: flow-hash-force
@@ -36,7 +46,7 @@ $(FLOW_RESULTS)/%.hash: flow-hash-force
 	if [ ! -f $@ ] || [ "$$(cat $@)" != "$$hash" ]; then echo "$$hash" > $@; echo "flow: $* inputs changed"; fi
 
 # Build each stage's inputs before hashing them
-$(foreach stage,floorplan macros pins pdn scan place cts_trial picture,\
+$(foreach stage,floorplan macros pins pdn scan place cts_trial picture stitch cts route gds,\
     $(eval $(FLOW_RESULTS)/$(stage).hash: $($(stage)_inputs)))
 
 # Run one stage script, keeping its log
@@ -66,6 +76,23 @@ $(FLOW_RESULTS)/place.odb $(FLOW_RESULTS)/place.def $(FLOW_RESULTS)/place.v &: $
 $(FLOW_RESULTS)/cts_trial.odb: $(FLOW_RESULTS)/cts_trial.hash
 	$(call run_stage,flow/cts_trial.tcl,cts_trial)
 	@head -10 $(FLOW_RESULTS)/reports/cts_trial.rpt
+
+$(FLOW_RESULTS)/stitch.odb $(FLOW_RESULTS)/scan/panpipe_acq.v $(FLOW_RESULTS)/scan/chains.txt &: $(FLOW_RESULTS)/stitch.hash
+	$(call run_stage,flow/scan_stitch.tcl,scan_stitch)
+
+$(FLOW_RESULTS)/cts.odb: $(FLOW_RESULTS)/cts.hash
+	$(call run_stage,flow/cts.tcl,cts)
+	@cat $(FLOW_RESULTS)/reports/cts.rpt $(FLOW_RESULTS)/reports/cts_wns.rpt
+
+$(FLOW_RESULTS)/final.odb $(FLOW_RESULTS)/final.def &: $(FLOW_RESULTS)/route.hash
+	$(call run_stage,flow/route.tcl,route)
+	@cat $(FLOW_RESULTS)/reports/final_wns.rpt
+
+# Merge the cell and SRAM layouts into the routed design with the open tools
+$(FLOW_RESULTS)/final.gds: $(FLOW_RESULTS)/gds.hash
+	$(PYTHON_EXE) flow/gds.py --def $(FLOW_RESULTS)/final.def --out $@ --work $(FLOW_RESULTS)/gds \
+	    > $(FLOW_RESULTS)/logs/gds.log 2>&1 || { tail -20 $(FLOW_RESULTS)/logs/gds.log; exit 1; }
+	@echo "flow: wrote $@"
 
 $(FLOW_RESULTS)/floorplan.def: $(FLOW_RESULTS)/floorplan.odb
 

@@ -20,6 +20,7 @@ set pdk $::env(PDK_ROOT)/sky130A/libs.ref
 set tech_lef $pdk/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 set cell_lef $pdk/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 set slow_lib $pdk/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $pdk/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 
 # Take the SRAM views with antenna areas and without the pin slew limit where they were made
@@ -76,6 +77,13 @@ set dont_use_cells {
     sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__sdlclkp_*
 }
 
+# Scan chains
+set scan_chains 8
+set scan_band 40.0
+set lockup_master sky130_fd_sc_hd__dlxtn_1
+set scan_port_buffer sky130_fd_sc_hd__buf_4
+set scan_slew_margin 20
+
 # Clock tree trial
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
@@ -84,6 +92,33 @@ set cts_cluster_diameter 300
 set trunk_pin_offset 15.0
 set insertion_limit 3.5
 set skew_limit 0.6
+
+# Clock trees
+# Inverters cost one stage where a buffer costs two, and large leaf clusters keep the
+# tree to few levels over the 2 mm that it spans.
+set cts_tree_cells {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+set cts_tree_cluster_size 64
+set cts_tree_cluster_diameter 400
+# Delay cells for clk_cfg, each used while the gap to clk_core exceeds its figure (ns)
+set cfg_delay_cells {
+    1.1 sky130_fd_sc_hd__clkdlybuf4s50_2
+    0.7 sky130_fd_sc_hd__clkdlybuf4s25_2
+    0.4 sky130_fd_sc_hd__clkbuf_4
+}
+set crossing_limit 0.6
+set hold_margin 0.10
+set setup_margin 0.0
+
+# Routing
+# Capacity is kept in hand on met1 and met2, where pins and rails crowd the tracks. The adjustments
+# are set before global routing only, since the placer would read them too and pack the rest of
+# the rows.
+set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set antenna_margin 80
+set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set rc_rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 
 # Timing derates
 set ocv_derate 0.05
@@ -97,6 +132,20 @@ proc read_kit {} {
     read_lef $sram_lef
     read_liberty $slow_lib
     read_liberty $sram_lib
+}
+
+# Read the kit at the slow corner for setup and the fast corner for hold
+# The SRAM has a typical view only, which serves both corners.
+proc read_kit_corners {} {
+    global tech_lef cell_lef sram_lef slow_lib fast_lib sram_lib
+    define_corners ss ff
+    read_lef $tech_lef
+    read_lef $cell_lef
+    read_lef $sram_lef
+    read_liberty -corner ss $slow_lib
+    read_liberty -corner ss $sram_lib
+    read_liberty -corner ff $fast_lib
+    read_liberty -corner ff $sram_lib
 }
 
 # Time with on-chip variation, and with the SRAM's typical view made slower

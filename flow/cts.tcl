@@ -1,0 +1,349 @@
+# Clock trees
+
+source flow/settings.tcl
+read_kit_corners
+read_db $results/stitch.odb
+read_sdc $sdc_file
+source $platform_rc
+set_thread_count $thread_count
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $results/reports
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+
+# Take the SRAM clock pins off the tree until it is built
+# Left on, they form a tree of their own, which reaches the far pins of port 1 last.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} {
+        continue
+    }
+    foreach pin {clk0 clk1} {
+        set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+            lappend sram_clock_pins $iterm
+        }
+    }
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+
+# Take the leg gates off their pins until the trees are built
+# Built through the gates, the core tree was claimed by a leg's tree, which then stopped short
+# of its root on this netlist. Each gate gets its own trunk buffer below.
+foreach gate {u_clock_switch.u_pll_gate u_clock_switch.u_ref_gate} {
+    [[$block findInst $gate] findITerm CLK] disconnect
+}
+
+# Remove clock buffers and inverters that are left without loads, working upstream
+proc prune_clock_cells {net} {
+    global block
+    while {$net ne "NULL"} {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                incr loads
+            }
+        }
+        if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq ""} {
+            return
+        }
+        set inst [$driver getInst]
+        if {![regexp {__clk(buf|inv)_} [[$inst getMaster] getName]]} {
+            return
+        }
+        set upstream [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
+# Build every tree at the slow corner
+clock_tree_synthesis -buf_list $cts_tree_cells -root_buf $cts_root_buffer \
+    -sink_clustering_size $cts_tree_cluster_size -sink_clustering_max_diameter $cts_tree_cluster_diameter
+
+# Hang the search units' clock gates on the root net and build the core tree again above them
+# Built in one pass, the core tree starts at the sinks' centre 0.6 mm from the switch and reaches
+# the gates 1.2 ns after the root, so that the gated branches, which hold three quarters of the
+# sinks, set the latency of the whole tree. Rebuilt with the gated branches kept as they are, the
+# gates stand at its top level.
+set root_net [[[$block findInst u_clock_switch.u_root] findITerm X] getNet]
+foreach gate {u_guard_clock_gate.u_cell u_frequency_clock_gate.u_cell} {
+    set iterm [[$block findInst $gate] findITerm CLK]
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $root_net
+    prune_clock_cells $old
+}
+clock_tree_synthesis -clk_nets [list [$root_net getName]] -buf_list $cts_tree_cells -root_buf $cts_root_buffer \
+    -sink_clustering_size $cts_tree_cluster_size -sink_clustering_max_diameter $cts_tree_cluster_diameter
+
+# Drive each leg gate from a buffer of its own at its clock pin
+# The tree builder places the first trunk buffer away from the pin, adds more on the way to the
+# switch, and balances the clk_pll leg's own flops against the core tree with a long chain. From
+# the pin, one strong cell drives the 1 to 1.5 mm of trunk straight to the leg gate, and the leg's
+# flops need no balancing, since they reach the core only through synchronizers and their own gate.
+# The rest of each pin's tree keeps its first buffer, moved to the pin as well.
+set die [$block getDieArea]
+set trunk_master [$db findMaster $cts_root_buffer]
+foreach {port loads} {
+    clk_pll {u_clock_switch.u_pll_gate/CLK u_clock_switch.u_pll_leg_clock_mux.u_cell/A0}
+    clk_ref {u_clock_switch.u_ref_gate/CLK}
+} {
+    set bterm [$block findBTerm $port]
+    set port_net [$bterm getNet]
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set inward [expr {round($trunk_pin_offset * $dbu)}]
+    set y [expr {[$pin_box yCenter] > ([$die yMax] / 2) ? [$pin_box yCenter] - $inward : [$pin_box yCenter] + $inward}]
+    foreach iterm [$port_net getITerms] {
+        set first [$iterm getInst]
+        $first setLocation [$pin_box xCenter] $y
+        $first setPlacementStatus PLACED
+    }
+    set trunk [odb::dbInst_create $block $trunk_master ${port}_leg_trunk]
+    set trunk_net [odb::dbNet_create $block ${port}_leg_trunk]
+    $trunk_net setSigType CLOCK
+    [$trunk findITerm A] connect $port_net
+    [$trunk findITerm X] connect $trunk_net
+    $trunk setLocation [$pin_box xCenter] $y
+    $trunk setPlacementStatus PLACED
+    foreach load $loads {
+        lassign [split $load /] name pin
+        set iterm [[$block findInst $name] findITerm $pin]
+        set old [$iterm getNet]
+        if {$old ne "NULL"} {
+            $iterm disconnect
+        }
+        $iterm connect $trunk_net
+        prune_clock_cells $old
+    }
+    puts "cts: ${port}_leg_trunk at $port drives [join $loads {, }]"
+}
+global_connect
+
+# Give each small tree behind a test clock mux a buffer of its own, so that no clock is left without a tree
+foreach mux {u_clock_switch.u_pll_leg_clock_mux.u_cell u_cfg_clock_mux.u_cell u_dem_clock_mux.u_cell} {
+    set net [get_nets -of_objects [get_pins $mux/X]]
+    set buffered 0
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {[string match *clk* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            set buffered 1
+        }
+    }
+    if {!$buffered} {
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net $net -buffer_name ${mux}_tree -net_name ${mux}_tree
+        puts "cts: buffered the small tree behind $mux"
+    }
+}
+
+# Give each SRAM clock pin a leaf of its own, on the branch that clocks the SRAM's address registers
+# Each new leaf copies the cell of the registers' leaf on the same input net, so that it has the
+# same polarity and nearly the same arrival. Hung on the registers' leaf itself, the 0.9 mm of wire
+# to clk0 and to clk1 on the far edge made that leaf and its registers the latest of the tree, and
+# broke the antenna rule at the pins' small gates.
+set sram_leaves 0
+foreach iterm $sram_clock_pins {
+    set inst [$iterm getInst]
+    set net [[$inst findITerm {addr0[0]}] getNet]
+    set register ""
+    while {$net ne "NULL" && $register eq ""} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        if {[$driver findITerm CLK] ne "NULL"} {
+            set register $driver
+        } else {
+            set net [[$driver findITerm A] getNet]
+        }
+    }
+    if {$register eq ""} {
+        error "cts: no address register found for [$inst getName]"
+    }
+    set register_leaf ""
+    foreach candidate [[[$register findITerm CLK] getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+            set register_leaf [$candidate getInst]
+        }
+    }
+    if {$register_leaf eq "" || ![regexp {^(sky130_fd_sc_hd__clk(?:inv|buf))_\d+$} [[$register_leaf getMaster] getName] -> family]} {
+        error "cts: the address registers of [$inst getName] hang on no tree cell"
+    }
+    set name [$inst getName]_[[$iterm getMTerm] getName]
+    set leaf [odb::dbInst_create $block [$db findMaster ${family}_8] $name]
+    set leaf_net [odb::dbNet_create $block $name]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect [[$register_leaf findITerm A] getNet]
+    [$leaf findITerm [expr {$family eq "sky130_fd_sc_hd__clkinv" ? "Y" : "X"}]] connect $leaf_net
+    set pin_box [$iterm getBBox]
+    $leaf setLocation [$pin_box xCenter] [$pin_box yCenter]
+    $leaf setPlacementStatus PLACED
+    $iterm connect $leaf_net
+    incr sram_leaves
+}
+global_connect
+puts "cts: $sram_leaves SRAM clock leaves added"
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Find the clock pin of the register that a path starts or ends at; none for a port or an SRAM
+proc register_clock_pin {pin} {
+    if {[get_property $pin is_port]} {
+        return ""
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} {
+        return ""
+    }
+    foreach name {CLK CLK_N} {
+        set clock_pin [get_pins -quiet [get_full_name $cell]/$name]
+        if {[llength $clock_pin]} {
+            return $clock_pin
+        }
+    }
+    return ""
+}
+
+# Mean rising arrival, without derates, over the registers of the paths between clk_cfg and clk_core
+proc crossing_arrivals {} {
+    set cfg_pins {}
+    set core_pins {}
+    foreach {from to} {clk_cfg clk_core clk_core clk_cfg} {
+        foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
+                          -group_path_count 2000 -endpoint_path_count 1] {
+            set start [register_clock_pin [get_property $path startpoint]]
+            set end [register_clock_pin [get_property $path endpoint]]
+            if {$start eq "" || $end eq ""} {
+                continue
+            }
+            if {$from eq "clk_cfg"} {
+                lappend cfg_pins {*}$start
+                lappend core_pins {*}$end
+            } else {
+                lappend core_pins {*}$start
+                lappend cfg_pins {*}$end
+            }
+        }
+    }
+    unset_timing_derate
+    set means {}
+    foreach pins [list $cfg_pins $core_pins] {
+        set total 0.0
+        foreach pin $pins {
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        }
+        lappend means [expr {$total / max(1, [llength $pins])}]
+    }
+    apply_derates
+    return [concat $means [llength $cfg_pins]]
+}
+
+# Delay the clk_cfg tree, which starts early at its own pin, to meet clk_core at the register crossing
+# Each step takes the largest cell that does not overshoot.
+set cfg_mux_net [get_nets -of_objects [get_pins u_cfg_clock_mux.u_cell/X]]
+set mux_box [[$block findInst u_cfg_clock_mux.u_cell] getBBox]
+set delay_cells 0
+while 1 {
+    lassign [crossing_arrivals] cfg_mean core_mean crossing_pins
+    set gap [expr {$core_mean - $cfg_mean}]
+    puts [format "cts: crossing clk_cfg %.3f ns, clk_core %.3f ns over %d pins, gap %.3f ns" \
+              $cfg_mean $core_mean $crossing_pins $gap]
+    set cell ""
+    foreach {step master} $cfg_delay_cells {
+        if {$gap > $step} {
+            set cell $master
+            break
+        }
+    }
+    if {$cell eq "" || $delay_cells >= 12} {
+        break
+    }
+    insert_buffer -buffer_cell $cell -net $cfg_mux_net -buffer_name cfg_tree_delay -net_name cfg_tree_delay \
+        -location [list [expr {[$mux_box xMax] / double($dbu)}] [expr {[$mux_box yMin] / double($dbu)}]]
+    incr delay_cells
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "cts: $delay_cells delay cells ahead of the clk_cfg tree"
+if {abs($gap) > $crossing_limit} {
+    puts "cts: WARNING crossing gap [format %.3f $gap] ns over the limit"
+}
+
+# Report the core tree with the constraints' derates, and its spread without them
+proc core_spread {} {
+    set earliest 1.0e9
+    set latest -1.0e9
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest [expr {max($latest, $arrival)}]
+    }
+    return [list $earliest $latest]
+}
+set report [open $results/reports/cts.rpt w]
+lassign [core_spread] earliest latest
+set root [get_property [get_pins u_clock_switch.u_root/X] arrival_max_rise]
+puts $report [format "clk_core from clk_pll, derated: root %.3f ns, sinks %.3f to %.3f ns" $root $earliest $latest]
+unset_timing_derate
+lassign [core_spread] earliest latest
+puts $report [format "clk_core from clk_pll, no derates: sinks %.3f to %.3f ns, skew %.3f ns" $earliest $latest [expr {$latest - $earliest}]]
+apply_derates
+puts $report [format "crossing gap %.3f ns, %d delay cells" $gap $delay_cells]
+close $report
+puts [exec cat $results/reports/cts.rpt]
+
+# Time the ports against the built tree
+set ::clock_tree_built 1
+source $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup at the slow corner and hold at the fast one
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
+
+# Report timing after the repairs
+report_worst_slack -max > $results/reports/cts_wns.rpt
+report_tns -max >> $results/reports/cts_wns.rpt
+report_worst_slack -min >> $results/reports/cts_wns.rpt
+report_tns -min >> $results/reports/cts_wns.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 \
+    > $results/reports/cts_paths.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 \
+    >> $results/reports/cts_paths.rpt
+
+# Repair hold in shift mode too
+# There the tester's ports count from the mean of every tree on clk_ref, and the clk_cfg tree,
+# delayed above, clocks its port registers later. The shift constraints replace those of
+# acquisition in this session from here on.
+read_sdc -mode shift constraints/shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+set report [open $results/reports/cts_wns.rpt a]
+puts $report "shift mode"
+close $report
+report_worst_slack -min >> $results/reports/cts_wns.rpt
+report_tns -min >> $results/reports/cts_wns.rpt
+
+write_db $results/cts.odb
+write_def $results/cts.def
+report_design_area
+puts [exec cat $results/reports/cts_wns.rpt]
