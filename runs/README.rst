@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is one layout or synthesis run that decided something; its record is the page of the same number. Slack is in ns, setup at ss and hold at ff, in acquisition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - 01 size of the frequency search
+     - cdb7bf7
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 25,884 to 39,318 cells
+   * - 02 first placement and trial clock tree
+     - RTL before e26c053, flow d51ecb1
+     - trial clock tree
+     - +0.47
+     - 0
+     - not run
+     - one edge by one track (estimate)
+     - not run
+     - 46.0% of the outline less the keep-out
+   * - 03 first clock tree, routing and GDS
+     - 184d4eb
+     - GDS
+     - +0.67
+     - 0
+     - +0.08
+     - none
+     - 0 (router)
+     - 48%, 35,885 cells at synthesis
