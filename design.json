@@ -95,6 +95,7 @@
       "+test=acquire_m2g1",
       "+test=acquire_m3g3",
       "+test=acquire_m1g0",
+      "+test=modes",
       "+test=registers",
       "+test=resets",
       "+test=switchover",

@@ -123,8 +123,10 @@ def bin_classes(mode):
     return table
 
 
-def class_words(mode):
+def class_words(mode, tmcc_pilots=False):
     table = bin_classes(mode)
+    if tmcc_pilots:
+        table = [CLASS_PILOT if value == CLASS_TMCC else value for value in table]
     words = []
     for address in range(len(table) // 16):
         word = 0
@@ -229,8 +231,8 @@ def tmcc_sequence(name, plan, generator):
 
 # FFT bins
 
-def base_symbols(mode, ifo, generator):
-    """BASE_SYMBOLS symbols of N bins, carriers shifted by ifo bins."""
+def base_symbols(mode, ifo, generator, phase_step=0):
+    """BASE_SYMBOLS symbols of N bins, carriers shifted by ifo bins, turned by phase_step eighths a symbol."""
     size = FFT_SIZE[mode]
     count = carrier_count(mode)
     reference = reference_sequence(count)
@@ -249,6 +251,8 @@ def base_symbols(mode, ifo, generator):
                 values[carrier] = PILOT_GAIN * sign * (1 - 2 * generator.integers(2))
             elif carrier % 12 == 3 * (n % 4):
                 values[carrier] = PILOT_GAIN * sign
+        if phase_step:
+            values = values * np.exp(2j * np.pi * phase_step * n / BASE_SYMBOLS)
         symbols[n, base:base + count] = values * DATA_AMPLITUDE
     noise = generator.normal(0, BIN_NOISE, symbols.shape) + 1j * generator.normal(0, BIN_NOISE, symbols.shape)
     return symbols + noise
@@ -303,12 +307,18 @@ def pack(real, imag, width):
 
 
 ACQUISITION_CASES = (
-    # name, mode, guard, integer offset, fractional offset, symbols of samples
-    ("m1g2", 1, 2, 3, 2.0 / 9.0, 8),
-    ("m2g1", 2, 1, -40, -0.27, 7),
-    ("m3g3", 3, 3, 12, 0.4, 6),
-    ("m1g0", 1, 0, -7, -0.35, 12),
+    # name, mode, guard, integer offset, fractional offset, symbols of samples, options
+    ("m1g2", 1, 2, 3, 2.0 / 9.0, 8, {}),
+    ("m2g1", 2, 1, -40, -0.27, 7, {}),
+    ("m3g3", 3, 3, 12, 0.4, 6, {}),
+    ("m1g0", 1, 0, -7, -0.35, 12, {}),
+    ("m1g3", 1, 3, 7, 0.31, 4, {"phase_step": 1, "classes": "tmcc_pilots", "searches": ((-24, 0), (-10, 1))}),
+    ("m2g0", 2, 0, 0, -0.12, 4, {"bins": False}),
+    ("m2g2", 2, 2, 0, 0.46, 4, {"bins": False}),
 )
+
+# Search settings (first_offset, passes) of a case with bins, by default the reset value of SEARCH
+DEFAULT_SEARCHES = ((-64, 4),)
 
 TMCC_PLANS = {
     "tmcc_short": [
@@ -360,17 +370,25 @@ def main():
         }
         print(f"class_m{mode}.hex: {len(words)} words")
 
+    # Mark the TMCC carriers as continual pilots, for a search over unmodulated TMCC carriers
+    words = class_words(1, tmcc_pilots=True)
+    write_words(out / "class_m1_tmcc_pilots.hex", words, 32, arguments)
+    print(f"class_m1_tmcc_pilots.hex: {len(words)} words")
+
     # Write the acquisition cases
-    for name, mode, guard, ifo, ffo, symbols in ACQUISITION_CASES:
+    for name, mode, guard, ifo, ffo, symbols, options in ACQUISITION_CASES:
         size = FFT_SIZE[mode]
         prefix = size // GUARD_DIVISOR[guard]
         start = int(generator.integers(size + prefix))
         samples = time_samples(mode, guard, symbols, start, ifo + ffo, generator)
         real, imag = quantize(samples, 10)
         write_words(out / f"samples_{name}.hex", pack(real, imag, 10), 20, arguments)
-        bins = base_symbols(mode, ifo, generator)
-        real, imag = quantize(bins.reshape(-1), 12)
-        write_words(out / f"bins_{name}.hex", pack(real, imag, 12), 24, arguments)
+        with_bins = options.get("bins", True)
+        if with_bins:
+            bins = base_symbols(mode, ifo, generator, options.get("phase_step", 0))
+            real, imag = quantize(bins.reshape(-1), 12)
+            write_words(out / f"bins_{name}.hex", pack(real, imag, 12), 24, arguments)
+        classes = f"class_m{mode}_tmcc_pilots" if options.get("classes") == "tmcc_pilots" else f"class_m{mode}"
         timing = (prefix - start) % (size + prefix)
         truth["cases"][name] = {
             "mode": mode - 1,
@@ -384,9 +402,14 @@ def main():
             "start": start,
             "samples": symbols * (size + prefix),
             "base_symbols": BASE_SYMBOLS,
+            "bins": with_bins,
+            "phase_step": options.get("phase_step", 0),
+            "classes": classes,
+            "searches": [list(search) for search in options.get("searches", DEFAULT_SEARCHES)] if with_bins else [],
         }
         print(f"{name}: mode {mode}, guard 1/{GUARD_DIVISOR[guard]}, timing {timing}, "
-              f"ffo {ffo:+.4f}, ifo {ifo:+d}, {symbols * (size + prefix)} samples")
+              f"ffo {ffo:+.4f}, ifo {ifo:+d}, {symbols * (size + prefix)} samples"
+              f"{'' if with_bins else ', no bins'}")
 
     # Write the TMCC sequences
     for name, plan in TMCC_PLANS.items():

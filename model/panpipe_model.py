@@ -20,8 +20,6 @@ import generate  # noqa: E402
 
 HEADER_WORDS = 16
 MAX_UPDATES = 400
-FIRST_OFFSET = -64
-PASSES = 4
 TRUTH_TIMING_TOLERANCE = 2
 TRUTH_FFO_TOLERANCE = 120
 WORKLOAD_TILES = 40
@@ -70,7 +68,7 @@ def estimate_updates(unit, samples_i, samples_q, wrap):
 
 # Frequency search, started while the bins are paused before base symbol 0
 
-def search_result(unit, case, bins, class_words, candidates):
+def search_result(unit, case, bins, class_words, candidates, first_offset, passes):
     if unit is None:
         return None
     size = case["fft_size"]
@@ -96,9 +94,9 @@ def search_result(unit, case, bins, class_words, candidates):
 
     push_symbol(generate.BASE_SYMBOLS - 1)
     if cycle_model:
-        idle(64, (FIRST_OFFSET & 0xFF, PASSES))
+        idle(64, (first_offset & 0xFF, passes))
     else:
-        path.start_search(FIRST_OFFSET & 0xFF, PASSES)
+        path.start_search(first_offset & 0xFF, passes)
     symbol = 0
     while not path.search.results and symbol < 4 * generate.BASE_SYMBOLS:
         push_symbol(symbol % generate.BASE_SYMBOLS)
@@ -111,7 +109,7 @@ def search_result(unit, case, bins, class_words, candidates):
     return ifo, metric
 
 
-def expectation_words(case, updates, search):
+def expectation_words(case, updates, searches):
     words = [0] * HEADER_WORDS
     words[0] = case["mode"]
     words[1] = case["guard"]
@@ -129,12 +127,28 @@ def expectation_words(case, updates, search):
         words[3] = TRUTH_TIMING_TOLERANCE
         words[4] = case["ffo_units"] & 0xFFF
         words[5] = TRUTH_FFO_TOLERANCE
-    if search:
-        words[6] = search[0] & 0xFF
-        words[7] = search[1]
+    # words 6 to 8: the first search, whose settings are in bits 27 to 16 of the flags in word 12;
+    # words 13 to 15: a second search
+    first = searches[0] if searches else None
+    if first and first["result"]:
+        words[6] = first["result"][0] & 0xFF
+        words[7] = first["result"][1]
         words[8] = 1
     else:
         words[6] = case["ifo"] & 0xFF
+    words[12] = (int(case["bins"]) | (int(len(searches) > 1) << 1)
+                 | (int(case["classes"].endswith("tmcc_pilots")) << 2))
+    if first:
+        words[12] |= ((first["first_offset"] & 0xFF) | (first["passes"] << 8)) << 16
+    if len(searches) > 1:
+        second = searches[1]
+        words[13] = (second["first_offset"] & 0xFF) | (second["passes"] << 8)
+        if second["result"]:
+            words[14] = second["result"][0] & 0xFF
+            words[15] = second["result"][1]
+            words[12] |= 1 << 3
+        else:
+            words[14] = case["ifo"] & 0xFF
     listed = (updates or [])[:MAX_UPDATES]
     words.append(len(listed))
     for update in listed:
@@ -237,14 +251,20 @@ def main():
     # Write the expected estimates and search results
     for name, case in truth["cases"].items():
         samples_i, samples_q = split_signed(read_words(cases / f"samples_{name}.hex"), 10)
-        bins = split_signed(read_words(cases / f"bins_{name}.hex"), 12)
-        class_words = read_words(cases / f"class_m{case['mode'] + 1}.hex")
         updates = estimate_updates(guard_unit, samples_i, samples_q, name == "m1g2")
-        search = search_result(bin_unit, case, bins, class_words, candidates)
-        words = expectation_words(case, updates, search)
+        searches = []
+        if case["bins"]:
+            bins = split_signed(read_words(cases / f"bins_{name}.hex"), 12)
+            class_words = read_words(cases / f"{case['classes']}.hex")
+            for first_offset, passes in case["searches"]:
+                result = search_result(bin_unit, case, bins, class_words, candidates, first_offset, passes)
+                searches.append({"first_offset": first_offset, "passes": passes, "result": result})
+        words = expectation_words(case, updates, searches)
         generate.write_words(cases / f"expect_{name}.hex", words, 32, arguments)
         shown = updates[0] if updates else None
-        print(f"{name}: {len(updates or [])} estimate updates, first {shown}, search {search} "
+        found = ", ".join(f"{search['result']} from {search['first_offset']:+d} in {search['passes']}"
+                          for search in searches) or "none"
+        print(f"{name}: {len(updates or [])} estimate updates, first {shown}, searches {found} "
               f"(truth timing {case['timing']}, ffo {case['ffo_units']}, ifo {case['ifo']})")
 
     # Write the expected TMCC frames

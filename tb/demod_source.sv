@@ -38,6 +38,7 @@ module demod_source (
   int     fft_size;
   bit     overrun;
   bit     pause_request;
+  bit     halt;
   int     tmcc_length;
   bit     tmcc_overlay;
   int     ack_delay_max;
@@ -69,6 +70,7 @@ module demod_source (
     fft_size = 2048;
     overrun = 0;
     pause_request = 0;
+    halt = 0;
     tmcc_length = 0;
     tmcc_overlay = 0;
     ack_delay_max = 4;
@@ -159,7 +161,11 @@ module demod_source (
     if (bin_gap < SLOW_SPACING) begin
       bin_gap++;
     end
-    if (bins_paused && bin_enable && !pause_request) begin
+    if (halt && !bins_paused) begin
+      bins_paused = 1;
+      bin_pointer = 0;
+    end
+    if (bins_paused && bin_enable && !pause_request && !halt) begin
       bins_paused = 0;
     end
     if (!bins_paused && ((dem_slow_ack && !overrun) ? (bin_gap >= SLOW_SPACING) : 1'b1)) begin

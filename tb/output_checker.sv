@@ -37,6 +37,7 @@ module output_checker
   int             estimate_toggles;
   int             tmcc_toggles;
   int             ignored_toggles;
+  logic [7:0]     last_ifo;
 
   realtime        estimate_change_time;
   realtime        estimate_toggle_time;
@@ -52,6 +53,7 @@ module output_checker
     estimate_toggles = 0;
     tmcc_toggles = 0;
     ignored_toggles = 0;
+    last_ifo = '0;
     estimate_change_time = 0;
     estimate_toggle_time = -1000;
     estimate_pending = 0;
@@ -85,6 +87,9 @@ module output_checker
       end
       estimate_change_time = $realtime;
       estimate_pending = (dem_estimate_valid === 1'b1);
+      if (dem_estimate_valid !== 1'b1) begin
+        last_ifo = dem_ifo;
+      end
     end
   end
 
@@ -103,9 +108,8 @@ module output_checker
         record.ffo = dem_ffo;
         record.ifo = dem_ifo;
 
-        // a new dem_ifo with the rest unchanged is the frequency search's result
-        record.search_result = (estimates.size() == 0) ? (dem_ifo != 8'h0) :
-                               (dem_ifo != estimates[estimates.size() - 1].ifo);
+        // a new dem_ifo is the frequency search's result, also after a toggle with valid at 0
+        record.search_result = (dem_ifo != last_ifo);
         estimates.push_back(record);
         estimate_toggles++;
         if (estimate_toggles <= 12) begin
@@ -115,6 +119,7 @@ module output_checker
       end else begin
         ignored_toggles++;
       end
+      last_ifo = dem_ifo;
       estimate_pending = 0;
       estimate_toggle_time = $realtime;
     end

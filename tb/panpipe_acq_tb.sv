@@ -7,7 +7,7 @@ module panpipe_acq_tb;
 
   import panpipe_bench_pkg::*;
 
-  localparam string CASES = "tests/cases/bench";
+  localparam string DEFAULT_CASES = "tests/cases/bench";
 
   // clocks
   logic    clk_pll;
@@ -200,6 +200,7 @@ module panpipe_acq_tb;
   int          tmcc_ready_symbol;
   longint      limit_us;
   string       sequence_name;
+  string       cases;
 
   // Configure the run, then start the clocks and the test, all from one process so that
   // nothing reads a setting before it is made
@@ -232,6 +233,9 @@ module panpipe_acq_tb;
     end
     if (!$value$plusargs("sequence=%s", sequence_name)) begin
       sequence_name = "tmcc_short";
+    end
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = DEFAULT_CASES;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -460,21 +464,44 @@ module panpipe_acq_tb;
     return int'(expect_words[EXPECT_FFT_SIZE]);
   endfunction
 
+  // Fail on a stimulus file that is missing, because the simulator only warns and reads zeros
+  function automatic void require_file(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot read %s", path));
+    end else begin
+      $fclose(handle);
+    end
+  endfunction
+
   task automatic load_case(input string name, input bit wrap);
-    $readmemh({CASES, "/expect_", name, ".hex"}, expect_words);
-    u_source.load_samples({CASES, "/samples_", name, ".hex"}, int'(expect_words[EXPECT_SAMPLES]));
-    u_source.load_bins({CASES, "/bins_", name, ".hex"}, case_size());
+    require_file({cases, "/expect_", name, ".hex"});
+    $readmemh({cases, "/expect_", name, ".hex"}, expect_words);
+    require_file({cases, "/samples_", name, ".hex"});
+    u_source.load_samples({cases, "/samples_", name, ".hex"}, int'(expect_words[EXPECT_SAMPLES]));
+    if (expect_words[EXPECT_FLAGS][CASE_BINS]) begin
+      require_file({cases, "/bins_", name, ".hex"});
+      u_source.load_bins({cases, "/bins_", name, ".hex"}, case_size());
+    end
     u_source.sample_wrap = wrap;
     $display("%t case %s: mode %0d guard %0d, %0d samples, N = %0d", $realtime, name,
              expect_words[EXPECT_MODE], expect_words[EXPECT_GUARD], expect_words[EXPECT_SAMPLES], case_size());
   endtask
 
-  // Write the class table of one mode, and mark its TMCC bins for the source
+  // Write the class table of one mode, and mark its TMCC bins for the source. A case may ask for the
+  // table that marks the TMCC carriers as continual pilots, which they are while no frame is sent.
   task automatic load_class(input int mode, input int ifo);
-    int words;
+    int    words;
+    string table_name;
     logic [31:0] address;
     words = (2048 << mode) / 16;
-    $readmemh($sformatf("%s/class_m%0d.hex", CASES, mode + 1), class_words, 0, words - 1);
+    table_name = $sformatf("class_m%0d", mode + 1);
+    if (expect_words[EXPECT_FLAGS][CASE_TMCC_PILOTS]) begin
+      table_name = {table_name, "_tmcc_pilots"};
+    end
+    require_file({cases, "/", table_name, ".hex"});
+    $readmemh({cases, "/", table_name, ".hex"}, class_words, 0, words - 1);
     reg_write(ADDR_CLASS_ADDR, 32'h0);
     for (int word = 0; word < words; word++) begin
       reg_write(ADDR_CLASS_DATA, class_words[word]);
@@ -489,7 +516,7 @@ module panpipe_acq_tb;
         u_source.tmcc_carrier[k] = (class_words[j / 16][2 * (j % 16) +: 2] == 2'd2);
       end
     end
-    $display("%t class table of mode %0d loaded (%0d words)", $realtime, mode + 1, words);
+    $display("%t class table %s loaded (%0d words)", $realtime, table_name, words);
   endtask
 
   // Stream control and the sample and bin scoreboard
@@ -499,6 +526,16 @@ module panpipe_acq_tb;
     u_source.bin_enable = 0;
     wait (u_source.bins_paused);
     wait_dem(64);
+  endtask
+
+  // Stop both streams at once for a run's last scoreboard, leaving a symbol unfinished
+  task automatic stop_streams();
+    u_source.sample_enable = 0;
+    u_source.bin_enable = 0;
+    u_source.halt = 1;
+    wait (u_source.bins_paused);
+    wait_dem(64);
+    u_source.halt = 0;
   endtask
 
   task automatic resume_streams(input bit samples_taken);
@@ -610,14 +647,14 @@ module panpipe_acq_tb;
                     $signed(expect_words[EXPECT_FFO][11:0]), expect_words[EXPECT_FFO_TOLERANCE]));
   endfunction
 
-  // Compare every estimate update with the model's list
-  function automatic void check_estimate_list(input bit complete);
+  // Compare every estimate update from the first given one on with the model's list
+  function automatic void check_estimate_list(input bit complete, input int first);
     int listed;
     int seen;
     estimate_record updates [$];
     listed = int'(expect_words[EXPECT_UPDATES]);
     foreach (u_check.estimates[i]) begin
-      if (!u_check.estimates[i].search_result) begin
+      if (i >= first && !u_check.estimates[i].search_result) begin
         updates.push_back(u_check.estimates[i]);
       end
     end
@@ -655,16 +692,17 @@ module panpipe_acq_tb;
           $sformatf("OFFSET 0x%08h against ports ffo 0x%03h ifo 0x%02h", offset, dem_ffo, dem_ifo));
   endtask
 
-  // Run the frequency search with its reset settings, started between symbols
-  // so that its passes see the same base symbols as the model's
-  task automatic frequency_search(input int symbols_limit);
+  // Run a frequency search started between symbols, so that its passes see the same base symbols
+  // as the model's, and compare its result with the model's
+  task automatic frequency_search(input int symbols_limit, input logic [11:0] settings, input logic [7:0] expected_ifo,
+                                  input logic [31:0] expected_metric, input bit metric_known);
     logic [31:0] status;
     logic [31:0] metric;
     int          symbol;
     u_source.pause_request = 1;
     wait (u_source.bins_paused);
     u_source.base_origin = u_source.symbol_count;
-    reg_write(ADDR_SEARCH, SEARCH_RESET | 32'h0001_0000);
+    reg_write(ADDR_SEARCH, {15'h0, 1'b1, 4'h0, settings});
     u_source.pause_request = 0;
     symbol = u_source.symbol_count;
     forever begin
@@ -682,12 +720,11 @@ module panpipe_acq_tb;
     tmcc_ready_symbol = u_source.symbol_count;
     wait_cfg(4);
     reg_read(ADDR_METRIC, metric);
-    $display("%t frequency search done: ifo %0d metric %0d", $realtime, $signed(dem_ifo), metric);
-    check(dem_ifo == expect_words[EXPECT_IFO][7:0],
-          $sformatf("ifo %0d, expected %0d", $signed(dem_ifo), $signed(expect_words[EXPECT_IFO][7:0])));
-    if (expect_words[EXPECT_METRIC_KNOWN][0]) begin
-      check(metric == expect_words[EXPECT_METRIC], $sformatf("METRIC %0d, expected %0d", metric,
-                                                              expect_words[EXPECT_METRIC]));
+    $display("%t frequency search from %0d in %0d passes done: ifo %0d metric %0d", $realtime,
+             $signed(settings[7:0]), settings[11:8], $signed(dem_ifo), metric);
+    check(dem_ifo == expected_ifo, $sformatf("ifo %0d, expected %0d", $signed(dem_ifo), $signed(expected_ifo)));
+    if (metric_known) begin
+      check(metric == expected_metric, $sformatf("METRIC %0d, expected %0d", metric, expected_metric));
     end else begin
       check(metric != 0, "METRIC is 0 after a search");
     end
@@ -697,9 +734,11 @@ module panpipe_acq_tb;
   // Start the TMCC sequence on the next symbol, with the decoder just enabled
   task automatic start_tmcc(input string name);
     int symbols;
-    $readmemh({CASES, "/expect_", name, ".hex"}, tmcc_expect);
+    require_file({cases, "/expect_", name, ".hex"});
+    require_file({cases, "/", name, ".hex"});
+    $readmemh({cases, "/expect_", name, ".hex"}, tmcc_expect);
     symbols = int'(tmcc_expect[1]);
-    u_source.load_tmcc({CASES, "/", name, ".hex"}, symbols);
+    u_source.load_tmcc({cases, "/", name, ".hex"}, symbols);
 
     // the TMCC carriers move to the found offset two symbols after the search
     wait (u_source.symbol_count >= tmcc_ready_symbol + 2);
@@ -719,7 +758,7 @@ module panpipe_acq_tb;
     return tmcc_expect[TMCC_HEADER_WORDS + frame * TMCC_FRAME_WORDS + word];
   endfunction
 
-  // Check the ports second_value the end of one frame against its record
+  // Check the ports after the end of one frame against its record
   task automatic check_frame(input int frame, inout int seen);
     logic [101:0] info;
     tmcc_record   record;
@@ -801,7 +840,8 @@ module panpipe_acq_tb;
       check_estimate(u_check.estimates[0], "first estimate");
     end
     load_class(int'(dem_mode), int'($signed(expect_words[EXPECT_IFO][7:0])));
-    frequency_search(12);
+    frequency_search(12, expect_words[EXPECT_FLAGS][CASE_FIRST_SETTINGS +: 12], expect_words[EXPECT_IFO][7:0],
+                     expect_words[EXPECT_METRIC], expect_words[EXPECT_METRIC_KNOWN][0]);
     start_tmcc(sequence_name);
     seen = 0;
     for (int frame = 0; frame < int'(tmcc_expect[0]); frame++) begin
@@ -815,8 +855,8 @@ module panpipe_acq_tb;
       latency = u_check.frames[0].pll_cycle - u_source.frame_end_cycles[1];
       $display("FIGURE tmcc_latency_cycles %0d", latency);
     end
-    check_estimate_list(0);
-    pause_streams();
+    check_estimate_list(0, 0);
+    stop_streams();
     intake_check("workload", 0, 1);
     reg_read(ADDR_BINS_TAKEN, bins_taken);
     reg_read(ADDR_BIN_WAIT_CYCLES, bin_waits);
@@ -827,7 +867,7 @@ module panpipe_acq_tb;
     $display("FIGURE samples_per_core_cycle %0.4f", real'(samples_taken) / real'(sample_waits == 0 ? 1 : sample_waits));
   endtask
 
-  task automatic run_acquire(input string name);
+  task automatic run_acquire(input string name, input bit restart);
     realtime     limit;
     int          symbol;
     logic [31:0] status;
@@ -840,19 +880,76 @@ module panpipe_acq_tb;
     load_class(int'(dem_mode), int'($signed(expect_words[EXPECT_IFO][7:0])));
 
     // start a search mid-symbol and restart it while busy, so that only the second one finishes
-    reg_write(ADDR_SEARCH, SEARCH_RESET | 32'h0001_0000);
-    symbol = u_source.symbol_count;
-    wait (u_source.symbol_count >= symbol + 2);
-    reg_read(ADDR_STATUS, status);
-    check(status[STATUS_SEARCH_BUSY] && !status[STATUS_SEARCH_DONE],
-          $sformatf("STATUS 0x%08h two symbols after SEARCH.start, expected busy", status));
-    frequency_search(12);
+    if (restart) begin
+      reg_write(ADDR_SEARCH, SEARCH_RESET | 32'h0001_0000);
+      symbol = u_source.symbol_count;
+      wait (u_source.symbol_count >= symbol + 2);
+      reg_read(ADDR_STATUS, status);
+      check(status[STATUS_SEARCH_BUSY] && !status[STATUS_SEARCH_DONE],
+            $sformatf("STATUS 0x%08h two symbols after SEARCH.start, expected busy", status));
+    end
+    frequency_search(12, expect_words[EXPECT_FLAGS][CASE_FIRST_SETTINGS +: 12], expect_words[EXPECT_IFO][7:0],
+                     expect_words[EXPECT_METRIC], expect_words[EXPECT_METRIC_KNOWN][0]);
     wait (u_source.sample_pointer >= u_source.sample_length);
     wait_dem(200);
-    check_estimate_list(1);
+    check_estimate_list(1, 0);
     check_estimate_registers();
-    pause_streams();
+    stop_streams();
     intake_check(name, 0, 1);
+  endtask
+
+  // Search with the guard search off, then run the guard search alone on the pairs that the
+  // other runs leave out
+  task automatic run_modes();
+    string       names [3] = '{"m1g3", "m2g0", "m2g2"};
+    logic [31:0] value;
+    int          ignored;
+    int          first;
+
+    // search once before any estimate, with the TMCC carriers as pilots
+    load_case(names[0], 0);
+    apply_resets();
+    bring_up();
+    control_value = {28'h0, expect_words[EXPECT_MODE][1:0], 2'b00};
+    reg_write(ADDR_CONTROL, control_value);
+    load_class(int'(expect_words[EXPECT_MODE]), int'($signed(expect_words[EXPECT_IFO][7:0])));
+    resume_streams(0);
+    ignored = u_check.ignored_toggles;
+    frequency_search(12, expect_words[EXPECT_FLAGS][CASE_FIRST_SETTINGS +: 12], expect_words[EXPECT_IFO][7:0],
+                     expect_words[EXPECT_METRIC], expect_words[EXPECT_METRIC_KNOWN][0]);
+    check(u_check.ignored_toggles == ignored + 1,
+          $sformatf("%0d toggles with valid at 0 for a search result without an estimate", u_check.ignored_toggles - ignored));
+    check(dem_estimate_valid === 1'b0, "dem_estimate_valid set by a search result without an estimate");
+    reg_read_expect(ADDR_ESTIMATE, 32'h0, 32'hFFFF_FFFF);
+    reg_read(ADDR_STATUS, value);
+    check(!value[STATUS_DECIDED], $sformatf("STATUS 0x%08h: guard search decided while off", value));
+
+    // run each pair afresh after guard_enable falls, the first beside a second search
+    foreach (names[i]) begin
+      if (i > 0) begin
+        load_case(names[i], 0);
+      end
+      first = u_check.estimates.size();
+      control_value = {28'h0, expect_words[EXPECT_MODE][1:0], 2'b01};
+      reg_write(ADDR_CONTROL, control_value);
+      u_source.sample_enable = 1;
+      if (i == 0 && expect_words[EXPECT_FLAGS][CASE_SECOND_SEARCH]) begin
+        frequency_search(12, expect_words[EXPECT_SECOND_SETTINGS][11:0], expect_words[EXPECT_SECOND_IFO][7:0],
+                         expect_words[EXPECT_SECOND_METRIC], expect_words[EXPECT_FLAGS][CASE_SECOND_METRIC_KNOWN]);
+      end
+      u_source.bin_enable = 0;
+      wait (u_source.sample_pointer >= u_source.sample_length);
+      wait_dem(200);
+      check_estimate_list(1, first);
+      check_estimate_registers();
+      control_value[0] = 0;
+      reg_write(ADDR_CONTROL, control_value);
+      u_source.sample_enable = 0;
+      wait_dem(8);
+    end
+    check(dem_estimate_valid === 1'b1, "estimate lost with guard_enable low");
+    pause_streams();
+    intake_check("modes", 0, 1);
   endtask
 
   // Reset values and access types of every register
@@ -877,7 +974,7 @@ module panpipe_acq_tb;
     dem_rst_n = 1;
     core_rst_n = 1;
 
-    // switch registers first_value and second_value ready
+    // switch registers before and after ready
     poll(ADDR_CLOCK_STATUS, 32'h7, 32'h4, 500, "CLOCK_STATUS.ready without on_pll");
     reg_read_expect(ADDR_CLOCK_SELECT, 32'h0, 32'hFFFF_FFFF);
     reg_read_error(ADDR_ID);
@@ -1046,7 +1143,7 @@ module panpipe_acq_tb;
     reg_read_expect(ADDR_CLOCK_STATUS, 32'h1, 32'h3);
     check(dem_estimate_valid === 1'b1, "estimate lost in axi_aresetn");
 
-    // dem_rst_n alone, at the full rate, with a word in the first cycle second_value it
+    // dem_rst_n alone, at the full rate, with a word in the first cycle after it
     $display("%t dem_rst_n alone", $realtime);
     pause_streams();
     intake_baseline();
@@ -1249,9 +1346,10 @@ module panpipe_acq_tb;
         end
         run_workload();
       end
-      "acquire_m2g1": run_acquire("m2g1");
-      "acquire_m3g3": run_acquire("m3g3");
-      "acquire_m1g0": run_acquire("m1g0");
+      "acquire_m2g1": run_acquire("m2g1", 1);
+      "acquire_m3g3": run_acquire("m3g3", 0);
+      "acquire_m1g0": run_acquire("m1g0", 1);
+      "modes": run_modes();
       "registers": run_registers();
       "resets": run_resets();
       "switchover": run_switchover();

@@ -40,6 +40,7 @@ package panpipe_bench_pkg;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   // STATUS bits
+  localparam int STATUS_DECIDED = 0;
   localparam int STATUS_SEARCH_BUSY = 1;
   localparam int STATUS_SEARCH_DONE = 2;
 
@@ -62,7 +63,18 @@ package panpipe_bench_pkg;
   localparam int EXPECT_SAMPLES = 9;
   localparam int EXPECT_FFT_SIZE = 10;
   localparam int EXPECT_GUARD_SAMPLES = 11;
+  localparam int EXPECT_FLAGS = 12;
+  localparam int EXPECT_SECOND_SETTINGS = 13;
+  localparam int EXPECT_SECOND_IFO = 14;
+  localparam int EXPECT_SECOND_METRIC = 15;
   localparam int EXPECT_UPDATES = 16;
+
+  // EXPECT_FLAGS bits, with the SEARCH settings of the first search in bits 27 to 16
+  localparam int CASE_BINS = 0;
+  localparam int CASE_SECOND_SEARCH = 1;
+  localparam int CASE_TMCC_PILOTS = 2;
+  localparam int CASE_SECOND_METRIC_KNOWN = 3;
+  localparam int CASE_FIRST_SETTINGS = 16;
   localparam int EXPECT_WORDS = 17 + 4 * 400;
 
   // expectation file of a TMCC sequence: a header, then one record a frame
