@@ -106,7 +106,7 @@ foreach {port loads} {
         $first setLocation [$pin_box xCenter] $y
         $first setPlacementStatus PLACED
     }
-    set trunk [odb::dbInst_create $block $trunk_master ${port}_leg_trunk]
+    set trunk [odb::dbInst_create $block $trunk_master ${port}_leg_trunk_buffer]
     set trunk_net [odb::dbNet_create $block ${port}_leg_trunk]
     $trunk_net setSigType CLOCK
     [$trunk findITerm A] connect $port_net
@@ -181,7 +181,7 @@ foreach iterm $sram_clock_pins {
         error "cts: the address registers of [$inst getName] hang on no tree cell"
     }
     set name [$inst getName]_[[$iterm getMTerm] getName]
-    set leaf [odb::dbInst_create $block [$db findMaster ${family}_8] $name]
+    set leaf [odb::dbInst_create $block [$db findMaster ${family}_8] ${name}_leaf]
     set leaf_net [odb::dbNet_create $block $name]
     $leaf_net setSigType CLOCK
     [$leaf findITerm A] connect [[$register_leaf findITerm A] getNet]
