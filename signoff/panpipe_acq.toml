@@ -12,7 +12,7 @@ layout = "build/flow/final"
 [files]
 synth = "build/synth/panpipe_acq.v"
 def = "$layout.def"
-gds = "build/flow/final.gds"
+gds = "$layout.gds"
 
 # Modes, the main one first
 [[mode]]
