@@ -246,6 +246,9 @@ Main sizes and margins
    * - Register crossing
      - 13.333 ns
      - launched on one clock, captured by the other at the next ``clk_pll`` edge
+   * - TMCC latency
+     - 207 core cycles against 290
+     - the FIFO and the bin path take the last bin to the end of its symbol in about 18 cycles, the decoder's vote and sync take 5, its 184 majority-logic steps one cycle each, and the fields reach the outputs 189 cycles after the symbol's end; the bench's workload measures 207 at the ports
 
 Timing rules
 ------------
