@@ -60,7 +60,7 @@ SIGNOFF_JOBS ?= 4
 
 .PHONY: bench
 bench: $(KIT_VIEWS)
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff_bench
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out build/signoff_bench
 
 # Mutants of the RTL against the testbench, in CI since the testbench passes
 .PHONY: mutants
