@@ -187,7 +187,7 @@ module panpipe_acq_tb;
   int          seed;
   int          errors;
   string       first_error;
-  logic [31:0] expect_words [EXPECT_WORDS];
+  logic [31:0] expect_words [EXPECT_WORDS] = '{default: '0};
   logic [31:0] tmcc_expect [TMCC_HEADER_WORDS + 16 * TMCC_FRAME_WORDS];
   logic [31:0] class_words [512];
   logic [31:0] control_value;
@@ -1121,7 +1121,11 @@ module panpipe_acq_tb;
     $display("%t axi_aresetn alone", $realtime);
     u_host.bready_delay = 50;
     fork
-      reg_write_expect(ADDR_CONTROL, control_value | 32'h0000_0002, 2'bzz);
+      // take no response: axi_aresetn drops it
+      begin
+        logic [1:0] dropped_response;
+        u_host.write(ADDR_CONTROL, control_value | 32'h0000_0002, dropped_response);
+      end
       begin
         wait (axi_bvalid === 1'b1);
         wait_cfg(3);
