@@ -26,7 +26,7 @@ The plan was reviewed against the requirements before any design work, by reads 
      - Port-1 pins lie on the top, right and bottom macro edges, and macros flush with a die edge left their tie-offs unroutable.
      - serious
      - Every macro edge with pins keeps a channel of at least 40 um.
-     - Floorplan check in CI (channels). Routing and LVS: first full layout, not run yet.
+     - Floorplan check in CI (channels); routing and LVS of the sign-off run pass on the routed layout (run 04).
    * - R4
      - Every delay is a multiple of four words, so all 21 accesses of a 16-sample window fall on one history macro.
      - minor
@@ -61,17 +61,17 @@ The plan was reviewed against the requirements before any design work, by reads 
      - Only ``clk_ref`` runs in shift, so the flops of the ``clk_pll`` leg would not shift.
      - serious
      - A third test clock mux gives ``clk_ref`` to those flops only.
-     - Scan shift simulation through every chain: first full layout, not run yet.
+     - Scan shift simulation through every chain: all eight chains shift on the final netlist of run 04.
    * - R11
      - A turned SRAM's met4 supply stripes run parallel to the met5 straps and cannot join them.
      - serious
      - No SRAM is turned.
-     - Floorplan check in CI (orientation); the sign-off grid check, not run yet.
+     - Floorplan check in CI (orientation); the sign-off grid check passes (run 04).
    * - R12
      - With the switch at the sink centroid and sinks at the west edge, ``clk_core`` insertion from ``clk_pll`` reached about 4.9 ns.
      - serious
      - The switch near (1.6, 1.1) mm, ``clk_ref`` below it, every ``clk_core`` sink within about 1.4 mm of it, and no ``clk_core`` sink in the west strip.
-     - Trial clock tree at ss after the first placement.
+     - Trial clock tree at ss after the first placement, and the clock report on the routed layout: still missed, 4.00 to 4.55 ns from ``clk_pll`` (run 04).
    * - R13
      - A south-edge macro stood below the switch, so ``clk_ref`` moved east and added about 0.15 ns.
      - minor
@@ -81,7 +81,7 @@ The plan was reviewed against the requirements before any design work, by reads 
      - The requirements give no corner for the static drop; at ss the limit is 48 mV against 54 mV at typical.
      - minor
      - None: the sign-off command's typical corner is used, and the estimated drop is a few mV at either.
-     - Sign-off ``ir``: first full layout, not run yet.
+     - Sign-off ``ir`` passes (run 04).
    * - S1
      - ``core_rst_n`` clears both switch legs and stops ``clk_core``, so the synchronously reset core sees no edge, and the search units come out of reset on a gated clock with old state.
      - serious
@@ -101,7 +101,7 @@ The plan was reviewed against the requirements before any design work, by reads 
      - Scan capture between the clock trees was never timed, since the only test mode timed had ``scan_en`` = 1.
      - serious
      - The ``shift`` mode is timed with ``test_mode`` = 1 and ``scan_en`` free, so hold is checked on capture paths between all trees.
-     - Sign-off timing in ``shift``: first full layout, not run yet; the constraints are held by the early sign-off run in CI.
+     - Sign-off timing in ``shift``, with the constraints held by the early sign-off run in CI: one input hold path misses by 0.39 ns (run 04).
    * - S5
      - Clock-switch writes were accepted and lost while the switch was in reset.
      - serious
