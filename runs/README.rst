@@ -42,3 +42,12 @@ Each row is one layout or synthesis run that decided something; its record is th
      - none
      - 0 (router)
      - 48%, 35,885 cells at synthesis
+   * - 04 first whole sign-off run
+     - 766f876
+     - GDS and sign-off
+     - +0.67
+     - 0
+     - +0.08 at ff in acquisition; monitor removal -1.556, shift hold -0.392 at ss
+     - none
+     - 0 (router); see the record for the deck
+     - 47.3% after placement, 35,865 cells
