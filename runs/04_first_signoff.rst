@@ -1,7 +1,7 @@
 Run 04: first whole sign-off run
 ================================
 
-The layout of run 03 was rebuilt from commit 766f876 (the clock stage's trunk buffers and SRAM clock leaves had carried the names of their nets, which the sign-off command's netlist reader refused) and taken through the whole sign-off run in all three modes and at all three corners. The flow took 4 min 21 s from floorplan to GDS on four threads.
+The layout of run 03 was rebuilt from commit 766f876, in which the clock stage's trunk buffers and SRAM clock leaves no longer carry the names of the nets they drive (the sign-off command's netlist reader had refused the final netlist for that). The flow took 4 min 21 s from floorplan to GDS on four threads, and the whole sign-off run, in all three modes and at all three corners, took 69 minutes on four jobs.
 
 .. list-table::
    :header-rows: 1
@@ -26,10 +26,14 @@ The layout of run 03 was rebuilt from commit 766f876 (the clock stage's trunk bu
      - fail: clock-pin slew at typical 150.56 ps against 150 ps on 36 pins
    * - gatesim
      - fail: ``registers`` from seed 1 and all ones, and ``resets`` from seed 2, on both netlists
-   * - drc, mutants, goals, faults, record
-     - see below
+   * - drc
+     - fail: 77 npc.2 markers, at tie cells (conb_1) beside other cells
+   * - mutants, goals
+     - pass (mutants 90% of the full draw and 95% of the control draw)
+   * - record
+     - no row in ``runs/signoff.csv`` yet; a later ``--record`` run wrote the cell count there
 
-The gate-level failures came from the bench, not the design. Gate-level runs fill the bench's own uninitialised variables with random values or ones. The ``registers`` run read a case flag that no case had set and asked for a class table that does not exist, and the ``resets`` run compared the response of a write that ``axi_aresetn`` drops against an unknown, which had become 11. The bench now starts its expected words at zero and takes no response from that write (commit after 766f876).
+The gate-level failures came from the bench, not the design. Gate-level runs fill the bench's own uninitialised variables with random values or ones. The ``registers`` run read a case flag that no case had set and asked for a class table that does not exist, and the ``resets`` run compared the response of a write that ``axi_aresetn`` drops against an unknown, which had become 11. The bench now starts its expected words at zero and takes no response from that write (commit after 766f876); the gate-level check alone then passed 18 of 18 on the same layout.
 
 The removal miss is a same-clock path in monitor: the core reset is generated on ``clk_ref`` and, in monitor, ``clk_core`` is ``clk_ref`` 4 ns later through the switch and its tree, so the release reaches the synchronizer's clear before the late clock edge. The flow repairs hold only in acquisition and shift. The shift hold miss is an input port timed against ``clk_ref`` with no minimum delay, into a flop whose clock arrives about 4 ns after the pin; the hold repair before routing left too little margin. Both are for a repair stage on the routed database. The antenna misses remain because the router's own check reads the met4 side area about 4.5 times lower than sign-off, so its repair stops short.
 

@@ -1,0 +1,2 @@
+name,figure,value
+panpipe_acq,synth_cells,35878

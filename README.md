@@ -29,9 +29,11 @@ The block is **not signed off**. The RTL, the testbench, the flow to GDS and a f
 
 ## Status
 
-The RTL, the testbench and the reference models are complete at full size, and CI holds them (lock, design, bench, coverage and mutants) together with the placed design (floorplan and scan targets, macros and supplies, equivalence with the RTL, constraints and taps). The RTL is not frozen yet, because the clock tree may still call for a change (the SRAMs' unused port-1 clock pins can be tied low).
+The RTL, the testbench and the reference models are complete at full size, and CI holds them (lock, design, bench, coverage and mutants) together with the placed design (floorplan and scan targets, macros and supplies, equivalence with the RTL, constraints and taps).
 
-The first whole sign-off run (run 04) passes everything but antennas on five nets, monitor removal on the core reset synchronizer, one shift hold path, clock-pin slew on 36 pins and gate-level simulation, whose failures came from the bench and are fixed since (not re-run as a whole). Of the project's own checks, the scan shift and the switchover test pass on the final netlist, and the clock report misses: `clk_core` insertion is about 4.0 to 4.6 ns against 3.5 ns. Each open item stands in `signoff/pending` with its figure and cause, and `runs/` has the record of each run. The hand-off views (abstract, Liberty of both functional modes, hand-off SDC) are not built yet.
+**RTL freeze** is declared at commit 184d4eb, the last change to `rtl/`. Its synthesized cell area is 0.5265 mm2 (35,878 cells), and with the seven SRAMs (1.9918 mm2) at 46% utilization the outline is W = 2.684 mm by H = 2.146 mm, a die area of 5.760 mm2 with a keep-out of 0.537 mm, which is the outline of run 04. A later RTL change needs a reason from a report, a review or a failing test, named in its commit; the clock report's insertion miss may call for one (the SRAMs' unused port-1 clock pins can be tied low).
+
+The first whole sign-off run (run 04, 69 minutes) passes 24 checks, IR drop (0.47%), LVS and coverage among them, and fails on antennas on five nets, monitor removal on the core reset synchronizer, one shift hold path, clock-pin slew on 36 pins, 77 npc.2 markers at tie cells, and gate-level simulation. The gate-level failures came from the bench, which is fixed since: the gate-level check alone then passed 18 of 18 on the same layout. Of the project's own checks, the scan shift and the switchover test pass on the final netlist, and the clock report misses: `clk_core` insertion is about 4.0 to 4.6 ns against 3.5 ns. Each open item stands in `signoff/pending` with its figure and cause, and `runs/` has the record of each run. The hand-off views (abstract, Liberty of both functional modes, hand-off SDC) are not built yet.
 
 A rule of the specification that the sign-off limits do not state: the limits give no port budget in the `shift` mode, so `signoff/panpipe_acq.toml` adds the tester's budget of a fifth of the shift period, which `constraints/shift.sdc` sets.
 
