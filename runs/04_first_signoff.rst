@@ -52,3 +52,50 @@ The project's own checks on the same layout:
      - pass, 967 checks, shortest ``clk_core`` low phase at a switch 27.9 ns
    * - No unknown control output after reset, final netlist
      - 87 of 92: ``scan_out`` is unknown, since each scan output shows the last flop of its chain, a data register without reset
+
+Excerpt of the sign-off report (verdict lines, and the slow-corner line of each failing item, cut at 160 characters; OUT is the run's folder)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 17 s
+   PASS  structure    7 of 7 items passed, 48 s
+   PASS  equiv        6 of 6 items passed, 141 s
+   PASS  crossings    19 of 19 items passed, 230 s
+   FAIL  antenna      0 of 1 items passed, 415 s
+           fail nets: 5 nets break an antenna rule: clk_ref_leg_trunk on met4 at u_clock_switch.u_ref_gate/CLK (ratio 5189.79, at most 4567.84), net6401 on met4 at
+   PASS  placement    4 of 4 items passed, 466 s
+   PASS  parasitics   3 of 3 items passed, 1242 s
+   PASS  electrical   28 of 28 items passed, 1243 s
+   FAIL  slack        63 of 69 items passed, 1249 s
+           fail removal/monitor/ss_100C_1v60: -1.556 ns (at least 0), ref_reset$_DFF_P_/Q to u_core_reset_sync.first_stage$_DFF_PN0_/RESET_B; 2 of 6 endpoints miss
+           fail hold/shift/ss_100C_1v60: -0.39245 ns (at least 0), dem_slow_ack to u_register_port.u_switch_controller.u_slow_ack_sync.first_stage$_DFF_P_/D; 1 of 
+   PASS  corners      15 of 15 items passed, 1255 s
+   PASS  bench        15 of 15 items passed, 1794 s
+   PASS  power        6 of 6 items passed, 1813 s
+   PASS  lvs          10 of 10 items passed, 1815 s
+   PASS  constrained  26 of 26 items passed, 2196 s
+   FAIL  clocks       27 of 30 items passed, 2196 s
+   PASS  exceptions   3 of 3 items passed, 2196 s
+   PASS  sdc          32 of 32 items passed, 2196 s
+   PASS  coverage     3 of 3 items passed, 2197 s
+   PASS  grid         7 of 7 items passed, 2217 s
+   PASS  macros       7 of 7 items passed, 2359 s
+   PASS  routing      6 of 6 items passed, 2968 s
+   PASS  rtl          7 of 7 items passed, 2980 s
+   PASS  ir           2 of 2 items passed, 3034 s
+   FAIL  gatesim      14 of 18 items passed, 3097 s
+           fail synth/test=registers: fails from seed1, ones: BENCH FAIL cannot read tests/cases/bench/class_m3_tmcc_pilots.hex, after: 15022.360 ns ERROR cannot r
+           fail synth/test=resets: fails from seed2: BENCH FAIL write 0x00000003 to 0x004 answered 10, expected 11, after: 286936.562 ns ERROR write 0x00000003 to 
+           fail final/test=registers: fails from seed1, ones: BENCH FAIL cannot read tests/cases/bench/class_m3_tmcc_pilots.hex, after: 15022.360 ns ERROR cannot r
+           fail final/test=resets: fails from seed2: BENCH FAIL write 0x00000003 to 0x004 answered 10, expected 11, after: 286936.562 ns ERROR write 0x00000003 to 
+   FAIL  drc          3 of 4 items passed, 3654 s
+           fail rule/npc.2: 77 of 'npc.2 : min. npc spacing, should be manually merged if less than : 0.27um' at (1603.64, 975.32) in panpipe_acq, (1588.00, 819.82
+   PASS  mutants      2 of 2 items passed, 4131 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for panpipe_acq: run once with --record, and commit it
+   SIGNOFF FAIL panpipe_acq (not signed off): 24 passed; failed: gatesim, antenna, drc, slack, clocks, record; not applicable: frozen, rebuilt, levels, faults
