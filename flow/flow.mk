@@ -105,3 +105,24 @@ $(FLOW_RESULTS)/panpipe_acq.png: $(FLOW_RESULTS)/picture.hash
 	QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/picture.tcl > $(FLOW_RESULTS)/logs/picture.log 2>&1 \
 	    || { tail -20 $(FLOW_RESULTS)/logs/picture.log; exit 1; }
 	@echo "flow: wrote $@"
+
+# Repair of the routed design, from sign-off's parasitics of final.odb
+ECO_PARASITICS ?=
+export ECO_PARASITICS
+eco_inputs := flow/eco.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) constraints/monitor.sdc $(FLOW_RESULTS)/final.odb \
+    $(wildcard $(ECO_PARASITICS)/*.spef)
+eco_gds_inputs := flow/gds.py $(FLOW_RESULTS)/eco.def
+$(foreach stage,eco eco_gds,$(eval $(FLOW_RESULTS)/$(stage).hash: $($(stage)_inputs)))
+
+.PHONY: eco
+eco: $(FLOW_RESULTS)/eco.def $(FLOW_RESULTS)/eco.gds
+
+$(FLOW_RESULTS)/eco.odb $(FLOW_RESULTS)/eco.def $(FLOW_RESULTS)/eco.v $(FLOW_RESULTS)/eco.spef &: $(FLOW_RESULTS)/eco.hash
+	@test -n "$(ECO_PARASITICS)" || { echo "flow: set ECO_PARASITICS to sign-off's parasitics folder"; exit 1; }
+	$(call run_stage,flow/eco.tcl,eco)
+	@cat $(FLOW_RESULTS)/reports/eco_monitor_routed.rpt
+
+$(FLOW_RESULTS)/eco.gds: $(FLOW_RESULTS)/eco_gds.hash
+	$(PYTHON_EXE) flow/gds.py --def $(FLOW_RESULTS)/eco.def --out $@ --work $(FLOW_RESULTS)/eco_gds \
+	    > $(FLOW_RESULTS)/logs/eco_gds.log 2>&1 || { tail -20 $(FLOW_RESULTS)/logs/eco_gds.log; exit 1; }
+	@echo "flow: wrote $@"

@@ -51,3 +51,12 @@ Each row is one layout or synthesis run that decided something; its record is th
      - none
      - 0 (router); see the record for the deck
      - 47.3% after placement, 35,865 cells
+   * - 05 repair of the routed layout
+     - after 766f876
+     - GDS
+     - +0.734
+     - 0
+     - +0.107 at ff in acquisition, +0.071 in shift, monitor removal +0.534 at ss
+     - none
+     - 0 (router); deck not run
+     - 49 cells added

@@ -23,8 +23,9 @@ The block is **not signed off**. The RTL, the testbench, the flow to GDS and a f
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, and 19 of 20 | CI rehearsal on 14f89ac |
 | Static IR drop, power, LVS, routing | sign-off | pass | run 04, 766f876 |
 | Setup in every mode and corner | sign-off | pass | run 04, 766f876 |
-| Hold, removal | sign-off | **fail**: monitor removal -1.556 ns at ss, one shift hold path -0.392 ns | run 04, 766f876 |
-| Antennas, clock-pin slew | sign-off | **fail**: 5 nets; 150.56 ps against 150 ps on 36 pins | run 04, 766f876 |
+| Hold, removal | sign-off | fail in run 04 (monitor removal -1.556 ns at ss, one shift hold path -0.392 ns); pass after the repair stage (worst +0.071 ns) | runs 04 and 05 |
+| Antennas, clock-pin slew | sign-off | fail in run 04 (5 nets; 150.56 ps on 36 pins); pass after the repair stage (140.3 ps) | runs 04 and 05 |
+| DRC | sign-off | **fail**: 77 npc.2 markers at tie cells | run 04, 766f876 |
 | Scan shift through every chain | all chains | 8 of 8 on the final netlist | run 04, 766f876 |
 
 ## Status
@@ -33,7 +34,7 @@ The RTL, the testbench and the reference models are complete at full size, and C
 
 **RTL freeze** is declared at commit 184d4eb, the last change to `rtl/`. Its synthesized cell area is 0.5265 mm2 (35,878 cells), and with the seven SRAMs (1.9918 mm2) at 46% utilization the outline is W = 2.684 mm by H = 2.146 mm, a die area of 5.760 mm2 with a keep-out of 0.537 mm, which is the outline of run 04. A later RTL change needs a reason from a report, a review or a failing test, named in its commit; the clock report's insertion miss may call for one (the SRAMs' unused port-1 clock pins can be tied low).
 
-The first whole sign-off run (run 04, 69 minutes) passes 24 checks, IR drop (0.47%), LVS and coverage among them, and fails on antennas on five nets, monitor removal on the core reset synchronizer, one shift hold path, clock-pin slew on 36 pins, 77 npc.2 markers at tie cells, and gate-level simulation. The gate-level failures came from the bench, which is fixed since: the gate-level check alone then passed 18 of 18 on the same layout. Of the project's own checks, the scan shift and the switchover test pass on the final netlist, and the clock report misses: `clk_core` insertion is about 4.0 to 4.6 ns against 3.5 ns. Each open item stands in `signoff/pending` with its figure and cause, and `runs/` has the record of each run. The hand-off views (abstract, Liberty of both functional modes, hand-off SDC) are not built yet.
+The first whole sign-off run (run 04, 69 minutes) passes 24 checks, IR drop (0.47%), LVS and coverage among them, and fails on antennas on five nets, monitor removal on the core reset synchronizer, one shift hold path, clock-pin slew on 36 pins, 77 npc.2 markers at tie cells, and gate-level simulation. The gate-level failures came from the bench, which is fixed since: the gate-level check alone then passed 18 of 18 on the same layout. A scripted repair stage on the routed database (run 05, `make eco`) then cleared the antenna, removal, hold and clock-slew items, with setup unchanged; DRC, LVS, power and the functional checks were not run again on the repaired layout. Of the project's own checks, the scan shift and the switchover test pass on the final netlist, and the clock report misses: `clk_core` insertion is about 4.0 to 4.6 ns against 3.5 ns. Each open item stands in `signoff/pending` with its figure and cause, and `runs/` has the record of each run. The hand-off views (abstract, Liberty of both functional modes, hand-off SDC) are not built yet.
 
 A rule of the specification that the sign-off limits do not state: the limits give no port budget in the `shift` mode, so `signoff/panpipe_acq.toml` adds the tester's budget of a fifth of the shift period, which `constraints/shift.sdc` sets.
 
