@@ -40,7 +40,7 @@ module sram_512x32 (
     end
   end
 
-  // port 1 is not used
+  // port 1 is not used, and its clock is held low to keep the far side's pins off the clock tree
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
     .clk0   (clk),
     .csb0   (~request_select),
@@ -49,7 +49,7 @@ module sram_512x32 (
     .addr0  (request_address),
     .din0   (request_data),
     .dout0  (macro_data),
-    .clk1   (clk),
+    .clk1   (1'b0),
     .csb1   (1'b1),
     .addr1  (9'd0),
     .dout1  (unused_data)

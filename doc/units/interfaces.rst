@@ -52,7 +52,7 @@ Top level and its modules
 SRAM wrapper
 ------------
 
-``sram_512x32`` holds one ``sky130_sram_2kbyte_1rw1r_32x512_8`` and uses its port 0 only. Port 1 is tied off (``csb1`` high, ``addr1`` 0, ``clk1`` on the same clock as ``clk0``).
+``sram_512x32`` holds one ``sky130_sram_2kbyte_1rw1r_32x512_8`` and uses its port 0 only. Port 1 is tied off (``csb1`` high, ``addr1`` 0, ``clk1`` low). Its clock pins lie on the far side of each macro, and their long leaf wires slowed the latest branch of the core tree in the first whole sign-off run.
 
 .. code-block:: systemverilog
 
