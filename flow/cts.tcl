@@ -8,19 +8,22 @@ source $platform_rc
 set_thread_count $thread_count
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# Keep a site free each side of every tie cell at each legalization, since conb_1 beside some
+# cells breaks the npc.2 spacing rule
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 file mkdir $results/reports
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
 
 # Take the SRAM clock pins off the tree until it is built
-# Left on, they form a tree of their own, which reaches the far pins of port 1 last.
+# Left on, they form a tree of their own, which reaches them last. Port 1 clocks are held low.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} {
         continue
     }
-    foreach pin {clk0 clk1} {
+    foreach pin {clk0} {
         set iterm [$inst findITerm $pin]
         if {[$iterm getNet] ne "NULL"} {
             $iterm disconnect
@@ -83,6 +86,30 @@ foreach gate {u_guard_clock_gate.u_cell u_frequency_clock_gate.u_cell} {
 }
 clock_tree_synthesis -clk_nets [list [$root_net getName]] -buf_list $cts_tree_cells -root_buf $cts_root_buffer \
     -sink_clustering_size $cts_tree_cluster_size -sink_clustering_max_diameter $cts_tree_cluster_diameter
+
+# Drive the core tree straight from the switch's root buffer
+# The tree builder starts the tree with a root buffer of its own, 0.5 to 0.8 mm from the switch
+# behind the root buffer already there, which puts two buffer delays in series with no fanout.
+foreach iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match clkbuf_0_* [$inst getName]]} {
+        continue
+    }
+    set name [$inst getName]
+    set tree_net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach load [$tree_net getITerms] {
+        if {[$load isInputSignal]} {
+            lappend loads $load
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $tree_net
+    foreach load $loads {
+        $load connect $root_net
+    }
+    puts "cts: root buffer $name taken out, [llength $loads] loads moved onto the root net"
+}
 
 # Drive each leg gate from a buffer of its own at its clock pin
 # The tree builder places the first trunk buffer away from the pin, adds more on the way to the
@@ -287,6 +314,9 @@ proc core_spread {} {
     set latest -1.0e9
     foreach pin [all_registers -clock clk_core -clock_pins] {
         set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1.0e6} {
+            continue
+        }
         set earliest [expr {min($earliest, $arrival)}]
         set latest [expr {max($latest, $arrival)}]
     }

@@ -10,6 +10,9 @@ set_propagated_clock [all_clocks]
 set_thread_count $thread_count
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+# Keep a site free each side of every tie cell at each legalization, since conb_1 beside some
+# cells breaks the npc.2 spacing rule
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 file mkdir $results/reports
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -63,7 +66,6 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # Route globally, then repair timing on the routed estimates
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -congestion_report_file $results/reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage grt_before_repair

@@ -121,9 +121,31 @@ proc clock_arrival {pin} {
     return $value
 }
 
+# Check whether a tie cell holds a pin
+proc tied {pin} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        if {[string match *__conb_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Latest and earliest arrival over every sink of a clock, with the pins that give them
+# Clock pins that a tie cell holds, such as the SRAMs' unused port 1, are left out.
 proc sink_spread {clock} {
-    set pins [all_registers -clock $clock -clock_pins]
+    set pins {}
+    set held 0
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[tied $pin]} {
+            incr held
+        } else {
+            lappend pins $pin
+        }
+    }
+    if {$held > 0} {
+        note "clock report: $held $clock clock pins held by tie cells left out"
+    }
     if {[llength $pins] == 0} {
         unmeasured "$clock reaches no register"
         return {}
