@@ -30,7 +30,7 @@ set_design_rules -same_polarity
 read_rtl -top $top {*}$sources
 link_design $top
 
-# Keep the hand-instantiated kit cells (clock gates, clock muxes, the switch's OR gate and root buffer)
+# Keep the hand-instantiated kit cells (clock gates, clock muxes, the switch's NOR gate and root inverter)
 set hand_cells [get_cells -hierarchical -filter "is_macro == false && defined(liberty_cell)"]
 puts "synth: [llength $hand_cells] hand-instantiated cells kept"
 if {[llength $hand_cells]} {
