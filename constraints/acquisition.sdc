@@ -20,10 +20,10 @@ set_clock_uncertainty -setup 1.25 [get_clocks clk_ref]
 create_clock -name clk_dem -period 15.380 [get_ports clk_dem]
 set_clock_uncertainty -setup 0.46 [get_clocks clk_dem]
 
-# clk_core runs from clk_pll in this mode, so it is generated from clk_pll at the root buffer of the
+# clk_core runs from clk_pll in this mode, so it is generated from clk_pll at the root inverter of the
 # switch, which also stops clk_ref from the other leg there
 create_generated_clock -name clk_core -combinational -source [get_ports clk_pll] -master_clock clk_pll \
-    [get_pins u_clock_switch.u_root/X]
+    [get_pins u_clock_switch.u_root/Y]
 set_clock_uncertainty -setup 0.40 [get_clocks clk_core]
 set core_period 13.333
 

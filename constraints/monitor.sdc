@@ -15,10 +15,10 @@ set_clock_uncertainty -setup 1.25 [get_clocks clk_ref]
 create_clock -name clk_dem -period 15.380 [get_ports clk_dem]
 set_clock_uncertainty -setup 0.46 [get_clocks clk_dem]
 
-# clk_core runs from clk_ref in this mode, so it is generated from clk_ref at the root buffer of the
+# clk_core runs from clk_ref in this mode, so it is generated from clk_ref at the root inverter of the
 # switch
 create_generated_clock -name clk_core -combinational -source [get_ports clk_ref] -master_clock clk_ref \
-    [get_pins u_clock_switch.u_root/X]
+    [get_pins u_clock_switch.u_root/Y]
 set_clock_uncertainty -setup 1.25 [get_clocks clk_core]
 set core_period 41.666
 

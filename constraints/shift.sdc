@@ -6,9 +6,9 @@ set constraints_dir [file dirname [info script]]
 create_clock -name clk_ref -period 83.333 [get_ports clk_ref]
 
 # clk_core runs from clk_ref, since test_mode forces the clk_ref leg of the switch on and the clk_pll
-# leg off, so it is generated from clk_ref at the root buffer of the switch
+# leg off, so it is generated from clk_ref at the root inverter of the switch
 create_generated_clock -name clk_core -combinational -source [get_ports clk_ref] -master_clock clk_ref \
-    [get_pins u_clock_switch.u_root/X]
+    [get_pins u_clock_switch.u_root/Y]
 
 # Uncertainty
 set_clock_uncertainty -setup 2.50 [all_clocks]

@@ -34,7 +34,7 @@ Clocks and modes
    * - ``clk_core``
      - output of the clock switch
      - that of the selected leg
-     - a generated clock on the switch's root buffer in every mode
+     - a generated clock on the switch's root inverter in every mode
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +56,7 @@ Clocks and modes
      - ``clk_ref`` at 12 MHz
      - ``test_mode`` = 1; every register is clocked from ``clk_ref``. ``scan_en`` is left free, so that both shift and capture paths are timed
 
-The glitch-free switch follows the clock multiplexer with gating logic and one buffer described in the reference document on fine-grained DVFS (FPGA infrastructure for fine-grained DVFS analysis, section Frequency Scaling on FPGA). Each leg has a kit clock gate whose enable comes from a two-stage synchronizer on that leg's own clock. A leg is enabled only after the other leg's state reads off, and that state is sent from a falling-edge flop of the other leg, so that it changes only after that leg's last high phase has ended. The two gated clocks meet in one OR gate, followed by one root buffer, which is the only source of the ``clk_core`` tree. Before a switch starts, the clock gates of the two search units close, and they reopen 16 cycles after the new leg runs. The clocking page gives the switch cycle by cycle.
+The glitch-free switch follows the clock multiplexer with gating logic and one buffer described in the reference document on fine-grained DVFS (FPGA infrastructure for fine-grained DVFS analysis, section Frequency Scaling on FPGA). Each leg has a kit clock gate whose enable comes from a two-stage synchronizer on that leg's own clock. A leg is enabled only after the other leg's state reads off, and that state is sent from a falling-edge flop of the other leg, so that it changes only after that leg's last high phase has ended. The two gated clocks meet in one NOR gate, followed by one root inverter, which is the only source of the ``clk_core`` tree. The pair is the reference's OR gate and buffer in two inverting stages, which take 0.3 ns less at the slow corner. Before a switch starts, the clock gates of the two search units close, and they reopen 16 cycles after the new leg runs. The clocking page gives the switch cycle by cycle.
 
 In test mode the ``clk_ref`` leg is forced on and the ``clk_pll`` leg off, and three test clock muxes put ``clk_ref`` at the roots of the ``clk_dem`` tree, the ``clk_cfg`` tree and the few flops of the ``clk_pll`` leg.
 

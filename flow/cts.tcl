@@ -76,7 +76,7 @@ clock_tree_synthesis -buf_list $cts_tree_cells -root_buf $cts_root_buffer \
 # the gates 1.2 ns after the root, so that the gated branches, which hold three quarters of the
 # sinks, set the latency of the whole tree. Rebuilt with the gated branches kept as they are, the
 # gates stand at its top level.
-set root_net [[[$block findInst u_clock_switch.u_root] findITerm X] getNet]
+set root_net [[[$block findInst u_clock_switch.u_root] findITerm Y] getNet]
 foreach gate {u_guard_clock_gate.u_cell u_frequency_clock_gate.u_cell} {
     set iterm [[$block findInst $gate] findITerm CLK]
     set old [$iterm getNet]
@@ -87,9 +87,9 @@ foreach gate {u_guard_clock_gate.u_cell u_frequency_clock_gate.u_cell} {
 clock_tree_synthesis -clk_nets [list [$root_net getName]] -buf_list $cts_tree_cells -root_buf $cts_root_buffer \
     -sink_clustering_size $cts_tree_cluster_size -sink_clustering_max_diameter $cts_tree_cluster_diameter
 
-# Drive the core tree straight from the switch's root buffer
+# Drive the core tree straight from the switch's root inverter
 # The tree builder starts the tree with a root buffer of its own, 0.5 to 0.8 mm from the switch
-# behind the root buffer already there, which puts two buffer delays in series with no fanout.
+# behind the root inverter already there, which adds a buffer delay with no fanout.
 foreach iterm [$root_net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] || ![string match clkbuf_0_* [$inst getName]]} {
@@ -324,7 +324,7 @@ proc core_spread {} {
 }
 set report [open $results/reports/cts.rpt w]
 lassign [core_spread] earliest latest
-set root [get_property [get_pins u_clock_switch.u_root/X] arrival_max_rise]
+set root [get_property [get_pins u_clock_switch.u_root/Y] arrival_max_rise]
 puts $report [format "clk_core from clk_pll, derated: root %.3f ns, sinks %.3f to %.3f ns" $root $earliest $latest]
 unset_timing_derate
 lassign [core_spread] earliest latest

@@ -17,7 +17,7 @@ set scan_dir $results/scan
 file mkdir $scan_dir
 
 # Find the cell that starts the clock tree of a clock pin
-# Buffers, inverters and clock gates are followed upstream; a mux, the switch's root buffer or a
+# Buffers, inverters and clock gates are followed upstream; a mux, the switch's root inverter or a
 # port ends the walk, since each of these starts a tree of its own.
 proc tree_root {iterm} {
     set net [$iterm getNet]
@@ -135,7 +135,7 @@ proc tree_order {members} {
 }
 
 # Give the small trees one chain each, in order of size, and share the core tree out to even lengths
-set core_root u_clock_switch.u_root/X
+set core_root u_clock_switch.u_root/Y
 if {![info exists trees($core_root)]} {
     error "scan_stitch: no flop on the clk_core tree"
 }

@@ -1,7 +1,7 @@
 Clocking and resets
 ===================
 
-The core clock ``clk_core`` comes from a glitch-free 2:1 switch between ``clk_pll`` and ``clk_ref``. It is built as the clock multiplexer with gating logic and one buffer described in "FPGA infrastructure for fine-grained DVFS analysis" (sections Configurable Fine-grained DVFS Controller and Frequency Scaling on FPGA), with one kit clock gate on each leg, synchronized leg enables, one OR gate and one root buffer. The switch is ``clock_switch`` (``u_clock_switch``). Its controller, the select register and the register port's gate are in ``register_port``, and the reset generation, the search-unit clock gates and the test clock muxes are in ``panpipe_acq``.
+The core clock ``clk_core`` comes from a glitch-free 2:1 switch between ``clk_pll`` and ``clk_ref``. It is built as the clock multiplexer with gating logic and one buffer described in "FPGA infrastructure for fine-grained DVFS analysis" (sections Configurable Fine-grained DVFS Controller and Frequency Scaling on FPGA), with one kit clock gate on each leg, synchronized leg enables, one NOR gate and one root inverter, which together form the reference's OR gate and buffer. The switch is ``clock_switch`` (``u_clock_switch``). Its controller, the select register and the register port's gate are in ``register_port``, and the reset generation, the search-unit clock gates and the test clock muxes are in ``panpipe_acq``.
 
 Switch cells
 ------------
@@ -18,11 +18,11 @@ Every cell of the switch is instantiated by hand, so that synthesis keeps it and
      - ``sky130_fd_sc_hd__dlclkp_2``
      - leg clock gates
    * - ``u_merge``
-     - ``sky130_fd_sc_hd__or2_2``
-     - joins the gated legs
+     - ``sky130_fd_sc_hd__nor2_4``
+     - joins the gated legs, inverted
    * - ``u_root``
-     - ``sky130_fd_sc_hd__clkbuf_16``
-     - root buffer, the only driver of ``clk_core``
+     - ``sky130_fd_sc_hd__clkinv_16``
+     - root inverter, the only driver of ``clk_core``
    * - ``u_pll_leg_clock_mux``
      - ``clock_mux`` (``sky130_fd_sc_hd__mux2_2``)
      - clocks the ``clk_pll`` leg's flops from ``clk_ref`` in test mode

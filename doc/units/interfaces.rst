@@ -202,7 +202,7 @@ clock_switch
      input  logic core_rst_n,     // asynchronous
      input  logic test_mode,
      input  logic select_pll,     // from the select register on clk_ref
-     output logic clk_core,       // the root buffer's output
+     output logic clk_core,       // the root inverter's output
      output logic pll_active,     // the clk_pll leg's enable, from its falling-edge flop
      output logic ref_active      // the clk_ref leg's enable, from its falling-edge flop
    );

@@ -171,7 +171,7 @@ proc sink_spread {clock} {
     return [list [llength $pins] $earliest $earliest_pin $latest $latest_pin]
 }
 
-# Check that clk_core starts at the switch's root buffer and runs from the given pin
+# Check that clk_core starts at the switch's root inverter and runs from the given pin
 proc check_core_clock {mode port} {
     set clock [get_clocks -quiet clk_core]
     if {[llength $clock] == 0} {
@@ -179,31 +179,31 @@ proc check_core_clock {mode port} {
         finish
     }
     set source [get_full_name [get_property $clock sources]]
-    if {$source ne "u_clock_switch.u_root/X" || ![get_property $clock is_generated]
+    if {$source ne "u_clock_switch.u_root/Y" || ![get_property $clock is_generated]
         || ![get_property $clock is_propagated] || [llength [get_clocks -quiet $port]] == 0} {
-        unmeasured "clk_core is not a propagated clock generated from $port at u_clock_switch.u_root/X ($source)"
+        unmeasured "clk_core is not a propagated clock generated from $port at u_clock_switch.u_root/Y ($source)"
         finish
     }
 
-    # The switch's own delay, from the pin to the root buffer's output
-    set switch_delay [clock_arrival [get_pins u_clock_switch.u_root/X]]
+    # The switch's own delay, from the pin to the root inverter's output
+    set switch_delay [clock_arrival [get_pins u_clock_switch.u_root/Y]]
     if {$switch_delay eq "" || $switch_delay <= 0.0} {
         unmeasured "no delay from $port through the switch"
         finish
     }
-    note [format "%s: %s reaches the root buffer's output after %.3f ns" $mode $port $switch_delay]
+    note [format "%s: %s reaches the root inverter's output after %.3f ns" $mode $port $switch_delay]
 }
 
-# Refuse a layout whose root buffer still drives the sinks directly
+# Refuse a layout whose root inverter still drives the sinks directly
 proc check_tree {} {
-    set root_net [get_nets -quiet -of_objects [get_pins u_clock_switch.u_root/X]]
+    set root_net [get_nets -quiet -of_objects [get_pins u_clock_switch.u_root/Y]]
     if {[llength $root_net] != 1} {
-        unmeasured "no net on u_clock_switch.u_root/X"
+        unmeasured "no net on u_clock_switch.u_root/Y"
         finish
     }
     set loads [llength [get_pins -quiet -of_objects $root_net -filter "direction==input"]]
     if {$loads > 64} {
-        unmeasured "the root buffer drives $loads pins, so no clock tree is built"
+        unmeasured "the root inverter drives $loads pins, so no clock tree is built"
         finish
     }
 }

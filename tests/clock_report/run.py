@@ -45,7 +45,7 @@ def main():
         status = None
         text = ""
     lines = [line for line in text.splitlines() if "clock report" in line or ": insertion" in line
-             or ": without derates" in line or "crossing" in line or "root buffer" in line
+             or ": without derates" in line or "crossing" in line or "root inverter" in line
              or "Error" in line or "ERROR" in line]
     for line in lines:
         print(line)

@@ -190,11 +190,11 @@ module switchover_tb;
   logic guard_clock;
 
 `ifdef NETLIST
-  assign core_clock = dut.\u_clock_switch.u_root .X;
+  assign core_clock = dut.\u_clock_switch.u_root .Y;
   assign ref_enable = dut.\u_clock_switch.u_ref_gate .GATE;
   assign guard_clock = dut.\u_guard_clock_gate.u_cell .GCLK;
 `else
-  assign core_clock = dut.u_clock_switch.u_root.X;
+  assign core_clock = dut.u_clock_switch.u_root.Y;
   assign ref_enable = dut.u_clock_switch.u_ref_gate.GATE;
   assign guard_clock = dut.u_guard_clock_gate.u_cell.GCLK;
 `endif

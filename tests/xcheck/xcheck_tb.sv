@@ -147,13 +147,13 @@ module xcheck_tb;
     .axi_rresp   (axi_rresp)
   );
 
-  // Probe the switch output, a pin of its kept root buffer
+  // Probe the switch output, a pin of its kept root inverter
   logic core_clock;
 
 `ifdef NETLIST
-  assign core_clock = dut.\u_clock_switch.u_root .X;
+  assign core_clock = dut.\u_clock_switch.u_root .Y;
 `else
-  assign core_clock = dut.u_clock_switch.u_root.X;
+  assign core_clock = dut.u_clock_switch.u_root.Y;
 `endif
 
   // Results
