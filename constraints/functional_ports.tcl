@@ -22,8 +22,3 @@ set_input_delay {*}$cfg_clock -max 13.0 $axi_inputs
 set_input_delay {*}$cfg_clock -min 0.0 $axi_inputs
 set_output_delay {*}$cfg_clock -max 13.0 $axi_outputs
 set_output_delay {*}$cfg_clock -min 0.0 $axi_outputs
-
-# scan_out shows the last flop of a chain, which nothing outside reads in operation. It is bounded
-# like an asynchronous output, with no hold check, so that the port stays timed.
-set_max_delay 13.333 -ignore_clock_latency -to [get_ports scan_out*]
-set_false_path -hold -to [get_ports scan_out*]

@@ -183,7 +183,7 @@ Test
    * - ``scan_out``
      - out
      - 8
-     - Chain outputs. 0 in the RTL; the chains are stitched in the layout.
+     - Chain outputs while ``test_mode`` is 1, and 0 while it is 0. The RTL ties them to 0, since the chains are stitched in the layout.
 
 Registers
 ---------

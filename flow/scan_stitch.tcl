@@ -197,6 +197,11 @@ proc place_beside {inst anchor} {
 # Stitch each chain from scan_in to scan_out, with a lockup latch wherever the clock tree changes
 set lockup [$db findMaster $lockup_master]
 set port_buffer [$db findMaster $scan_port_buffer]
+set out_gate [$db findMaster sky130_fd_sc_hd__and2_4]
+set test_net [[$block findBTerm test_mode] getNet]
+if {$test_net eq "NULL"} {
+    error "scan_stitch: test_mode drives nothing"
+}
 set lockups 0
 set chain_file [open $scan_dir/chains.txt w]
 puts $chain_file "# chain, flop count, flops from scan_in to scan_out"
@@ -256,7 +261,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         lappend names [$inst getName]
     }
 
-    # Drive scan_out through a buffer, in place of the constant of the netlist
+    # Gate scan_out with test_mode in place of the netlist's constant, since a chain's last flop may have no reset
     set out_port [$block findBTerm "scan_out\[$chain\]"]
     set out_net [$out_port getNet]
     if {$out_net ne "NULL"} {
@@ -279,12 +284,13 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set out_net [odb::dbNet_create $block "scan_out\[$chain\]"]
         $out_port connect $out_net
     }
-    set out_buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
-    [$out_buffer findITerm A] connect $previous
-    [$out_buffer findITerm X] connect $out_net
+    set gate [odb::dbInst_create $block $out_gate "scan_out_gate_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_net
+    [$gate findITerm X] connect $out_net
     set pin_box [[lindex [$out_port getBPins] 0] getBBox]
-    $out_buffer setLocation [$pin_box xCenter] [expr {[$pin_box yMax] + round(10 * $dbu)}]
-    $out_buffer setPlacementStatus PLACED
+    $gate setLocation [$pin_box xCenter] [expr {[$pin_box yMax] + round(10 * $dbu)}]
+    $gate setPlacementStatus PLACED
 
     puts $chain_file "$chain [llength $names] [join $names { }]"
     puts "scan_stitch: chain $chain: [llength $names] flops, from [lindex $names 0] to [lindex $names end]"

@@ -160,7 +160,7 @@ With ``test_mode`` = 1 every register is clocked from ``clk_ref``.
      -
      - force the ``clk_ref`` leg on and the ``clk_pll`` leg off at the gate enables
 
-The ``clk_pll`` leg gate keeps ``clk_pll`` itself on its clock input, so the ``clk_core`` path has no mux. The search-unit gates take ``scan_en`` on their test enable, so that they pass the clock while the chains shift. ``scan_out`` is 0 in the RTL, and the chains are stitched in the layout.
+The ``clk_pll`` leg gate keeps ``clk_pll`` itself on its clock input, so the ``clk_core`` path has no mux. The search-unit gates take ``scan_en`` on their test enable, so that they pass the clock while the chains shift. ``scan_out`` is 0 in the RTL. The chains are stitched in the layout, where each ``scan_out`` bit is the AND of its chain's last flop and ``test_mode``. It reads 0 in operation, because the last flop of a chain may have no reset and would otherwise be unknown after reset.
 
 Every synchronizer has both stages on one clock and one edge, and its first stage drives only its second stage. The chain stitching can therefore keep each pair together, with the second stage straight after the first, and must do so, because a chain that ends on a first stage loads it with the ``scan_out`` path and shortens its settling time.
 
