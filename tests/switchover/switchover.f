@@ -5,5 +5,5 @@ ${PDK_ROOT}/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
 tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv
 tb/panpipe_bench_pkg.sv
 tb/axi_lite_master.sv
-tests/switchover/standby_demodulator.sv
+tb/demod_source.sv
 tests/switchover/switchover_tb.sv

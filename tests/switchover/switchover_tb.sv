@@ -72,7 +72,6 @@ module switchover_tb;
   logic         dem_tmcc_valid;
   logic         dem_tmcc_update;
   logic         dem_alarm;
-  logic         stream_enable;
 
   // register port
   logic        axi_awvalid;
@@ -168,11 +167,11 @@ module switchover_tb;
     .axi_rresp   (axi_rresp)
   );
 
-  standby_demodulator u_demodulator (
+  demod_source u_demodulator (
     .clk_dem          (clk_dem),
     .dem_rst_n        (dem_rst_n),
     .slow_request     (dem_slow_request),
-    .enable           (stream_enable),
+    .pll_cycles       (64'd0),
     .dem_slow_ack     (dem_slow_ack),
     .dem_sample_valid (dem_sample_valid),
     .dem_sample_i     (dem_sample_i),
@@ -182,6 +181,33 @@ module switchover_tb;
     .dem_bin_q        (dem_bin_q),
     .dem_bin_index    (dem_bin_index)
   );
+
+  // Count words that come too soon after the last one while dem_slow_ack is high
+  localparam int SLOW_SPACING = 8;
+
+  longint slow_violations;
+  int     word_gap [2];
+
+  initial begin
+    slow_violations = 0;
+    word_gap = '{SLOW_SPACING, SLOW_SPACING};
+  end
+
+  always @(posedge clk_dem) begin
+    logic [1:0] word_valid;
+    word_valid = {dem_bin_valid === 1'b1, dem_sample_valid === 1'b1};
+    for (int stream = 0; stream < 2; stream++) begin
+      if (word_gap[stream] < SLOW_SPACING) begin
+        word_gap[stream]++;
+      end
+      if (word_valid[stream]) begin
+        if (dem_slow_ack === 1'b1 && word_gap[stream] < SLOW_SPACING) begin
+          slow_violations++;
+        end
+        word_gap[stream] = 1;
+      end
+    end
+  end
 
   // Probe the switch output, its ref leg enable and the guard search clock. These pins of kept
   // cells are the only names inside the design that the test uses.
@@ -578,6 +604,25 @@ module switchover_tb;
     end
   endtask
 
+  // Fill the demodulator model with random samples and bins, repeated as it runs through them
+  task automatic load_random_words();
+    for (int word = 0; word < $size(u_demodulator.sample_memory); word++) begin
+      u_demodulator.sample_memory[word] = 20'($urandom);
+    end
+    for (int word = 0; word < $size(u_demodulator.bin_memory); word++) begin
+      u_demodulator.bin_memory[word] = 24'($urandom);
+    end
+    u_demodulator.sample_length = $size(u_demodulator.sample_memory);
+    u_demodulator.sample_wrap = 1;
+  endtask
+
+  // Start both word streams, or stop both at once, leaving a symbol unfinished
+  task automatic run_streams(input bit run);
+    u_demodulator.sample_enable = run;
+    u_demodulator.bin_enable = run;
+    u_demodulator.halt = !run;
+  endtask
+
   // Stop the word streams, let the FIFOs drain, and compare every count with what was offered
   task automatic intake_check(input string where);
     logic [31:0] samples_taken;
@@ -585,7 +630,7 @@ module switchover_tb;
     logic [31:0] bins_taken;
     logic [31:0] bins_dropped;
     logic [31:0] writes_accepted;
-    stream_enable = 0;
+    run_streams(0);
     wait_dem(64);
     wait_cfg(32);
     read_register(ADDR_SAMPLES_TAKEN, samples_taken, where);
@@ -606,7 +651,7 @@ module switchover_tb;
     check(bins_dropped == 0, $sformatf("%s: BINS_DROPPED = %0d", where, bins_dropped));
     check(longint'(writes_accepted) == writes_okay,
           $sformatf("%s: WRITES_ACCEPTED = %0d against %0d writes answered OKAY", where, writes_accepted, writes_okay));
-    stream_enable = 1;
+    run_streams(1);
   endtask
 
   // Switch to clk_ref with writes in flight around the request
@@ -723,7 +768,6 @@ module switchover_tb;
     test_mode = 0;
     scan_en = 0;
     scan_in = '0;
-    stream_enable = 0;
     writes_okay = 0;
     switches_to_ref = 0;
     switches_to_pll = 0;
@@ -764,7 +808,8 @@ module switchover_tb;
     read_back(ADDR_WRITES_ACCEPTED, 32'h0, 32'hFFFF_FFFF, "bring-up, counters cleared");
     read_back(ADDR_SAMPLES_TAKEN, 32'h0, 32'hFFFF_FFFF, "bring-up, counters cleared");
     started = $realtime;
-    stream_enable = 1;
+    load_random_words();
+    run_streams(1);
     $display("%t on clk_pll, streams running", $realtime);
 
     // Switch back and forth
@@ -816,8 +861,7 @@ module switchover_tb;
           && shortest_core_low >= shortest_pll_phase - TOLERANCE_NS,
           $sformatf("%0d clk_core phases shorter than clk_pll's %0.3f ns", short_phases, shortest_pll_phase));
     check(unknown_core_edges == 0, $sformatf("clk_core was unknown %0d times", unknown_core_edges));
-    check(u_demodulator.slow_violations == 0,
-          $sformatf("the demodulator model broke the standby rate %0d times", u_demodulator.slow_violations));
+    check(slow_violations == 0, $sformatf("the demodulator model broke the standby rate %0d times", slow_violations));
     check(u_host.errors == 0, $sformatf("the host model saw %0d protocol errors: %s", u_host.errors,
                                         u_host.first_error));
     finish_test();
