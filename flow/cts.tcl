@@ -67,48 +67,51 @@ proc prune_clock_cells {net} {
     }
 }
 
+# Move each search unit's clock gate to the middle of its registers
+# The placer leaves a gate beside its enable logic, up to 0.6 mm from the registers that it
+# clocks, and the tree below it then starts there. The gated branches hold three quarters of the
+# core's sinks and set its latency.
+foreach gate {u_guard_clock_gate.u_cell u_frequency_clock_gate.u_cell} {
+    set inst [$block findInst $gate]
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {$x + [$box xCenter]}]
+            set y [expr {$y + [$box yCenter]}]
+            incr count
+        }
+    }
+    $inst setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
+    puts [format "cts: %s moved to (%.1f, %.1f) among its %d registers" $gate [expr {$x / $count / $dbu}] \
+              [expr {$y / $count / $dbu}] $count]
+}
+detailed_placement
+
 # Build every tree at the slow corner
 clock_tree_synthesis -buf_list $cts_tree_cells -root_buf $cts_root_buffer \
     -sink_clustering_size $cts_tree_cluster_size -sink_clustering_max_diameter $cts_tree_cluster_diameter
 
-# Hang the search units' clock gates on the root net and build the core tree again above them
-# Built in one pass, the core tree starts at the sinks' centre 0.6 mm from the switch and reaches
-# the gates 1.2 ns after the root, so that the gated branches, which hold three quarters of the
-# sinks, set the latency of the whole tree. Rebuilt with the gated branches kept as they are, the
-# gates stand at its top level.
+# Build the core tree again without the gated branches, then hang the gates on the root net
+# Built in one pass, the tree puts the gates at its third or fourth level and pads the ungated
+# branches to match, so that the gated branches, which are the latest, start 0.4 to 0.6 ns after
+# the root. Hung on the root net, the gates start them at once, and the ungated tree's own root
+# buffer holds its branches near them.
 set root_net [[[$block findInst u_clock_switch.u_root] findITerm Y] getNet]
+set gate_pins {}
 foreach gate {u_guard_clock_gate.u_cell u_frequency_clock_gate.u_cell} {
     set iterm [[$block findInst $gate] findITerm CLK]
     set old [$iterm getNet]
     $iterm disconnect
-    $iterm connect $root_net
+    lappend gate_pins $iterm
     prune_clock_cells $old
 }
 clock_tree_synthesis -clk_nets [list [$root_net getName]] -buf_list $cts_tree_cells -root_buf $cts_root_buffer \
     -sink_clustering_size $cts_tree_cluster_size -sink_clustering_max_diameter $cts_tree_cluster_diameter
-
-# Drive the core tree straight from the switch's root inverter
-# The tree builder starts the tree with a root buffer of its own, 0.5 to 0.8 mm from the switch
-# behind the root inverter already there, which adds a buffer delay with no fanout.
-foreach iterm [$root_net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] || ![string match clkbuf_0_* [$inst getName]]} {
-        continue
-    }
-    set name [$inst getName]
-    set tree_net [[$inst findITerm X] getNet]
-    set loads {}
-    foreach load [$tree_net getITerms] {
-        if {[$load isInputSignal]} {
-            lappend loads $load
-        }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $tree_net
-    foreach load $loads {
-        $load connect $root_net
-    }
-    puts "cts: root buffer $name taken out, [llength $loads] loads moved onto the root net"
+foreach iterm $gate_pins {
+    $iterm connect $root_net
 }
 
 # Drive each leg gate from a buffer of its own at its clock pin
