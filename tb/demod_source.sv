@@ -145,7 +145,7 @@ module demod_source (
       if ((dem_slow_ack && !overrun) ? (sample_gap >= SLOW_SPACING) : sample_phase) begin
         dem_sample_valid = 1;
         {dem_sample_i, dem_sample_q} = sample_memory[sample_pointer];
-        sample_gap = 1;
+        sample_gap = 0;
         if (dem_rst_n) begin
           samples_offered++;
         end
@@ -177,7 +177,7 @@ module demod_source (
       dem_bin_valid = 1;
       {dem_bin_i, dem_bin_q} = word;
       dem_bin_index = 13'(bin_pointer);
-      bin_gap = 1;
+      bin_gap = 0;
       if (dem_rst_n) begin
         bins_offered++;
       end

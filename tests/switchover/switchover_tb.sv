@@ -204,7 +204,7 @@ module switchover_tb;
         if (dem_slow_ack === 1'b1 && word_gap[stream] < SLOW_SPACING) begin
           slow_violations++;
         end
-        word_gap[stream] = 1;
+        word_gap[stream] = 0;
       end
     end
   end
