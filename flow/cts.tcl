@@ -343,6 +343,13 @@ source $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Keep the buffer at each signal port
+# A setup repair once took out the buffer behind core_rst_n and put the reset synchronizers on
+# the port net itself.
+set port_nets [get_nets -of_objects [concat [get_ports -filter "direction == input" {core_rst_n test_mode scan_* dem_* axi_*}] \
+                                         [all_outputs]]]
+set_dont_touch $port_nets
+
 # Repair setup at the slow corner and hold at the fast one
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -60,6 +60,13 @@ puts "route: $sram_input_buffers SRAM inputs buffered"
 detailed_placement
 estimate_parasitics -placement
 
+# Keep the buffer at each signal port
+# A setup repair in the tree stage once took out the buffer behind core_rst_n and put the reset synchronizers on
+# the port net itself.
+set port_nets [get_nets -of_objects [concat [get_ports -filter "direction == input" {core_rst_n test_mode scan_* dem_* axi_*}] \
+                                         [all_outputs]]]
+set_dont_touch $port_nets
+
 # Keep routing capacity in hand on the lower layers, where pins and rails crowd the tracks
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -94,11 +101,13 @@ foreach net [$block getNets] {
 }
 puts "route: [llength $clock_nets] clock nets"
 proc repair_antenna_rules {} {
-    global clock_nets antenna_margin
+    global clock_nets port_nets antenna_margin
+    unset_dont_touch $port_nets
     set_dont_touch $clock_nets
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $antenna_margin
     unset_dont_touch $clock_nets
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $antenna_margin -diode_only
+    set_dont_touch $port_nets
 }
 repair_antenna_rules
 check_antennas -report_file $results/reports/grt_antennas.rpt
