@@ -72,9 +72,10 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 set place_density 0.80
 set thread_count [setting FLOW_THREADS 4]
+# and2_0 breaks the npc.2 spacing rule beside decap cells, which fill the gaps after it
 set dont_use_cells {
     sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
-    sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__sdlclkp_*
+    sky130_fd_sc_hd__dlclkp_* sky130_fd_sc_hd__sdlclkp_* sky130_fd_sc_hd__and2_0
 }
 
 # Scan chains
