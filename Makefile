@@ -79,7 +79,7 @@ ci:
 
 # The project's own checks: scan shift through every chain, no unknown output after reset, the
 # switchover test and the clock report, on the RTL and on the netlist and parasitics that the
-# sign-off run writes from the final layout
+# sign-off run writes from the repaired layout
 SIGNOFF_OUT := build/signoff/$(TOP)
 FINAL_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 FINAL_SPEF ?= $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
@@ -93,9 +93,13 @@ owncheck:
 	python3 tests/switchover/run.py --netlist $(FINAL_NETLIST) --flop-delay
 	python3 tests/clock_report/run.py --db $(firstword $(FINAL_LAYOUT)) --spef $(FINAL_SPEF)
 
-# The whole sign-off run on the final layout, then the project's own checks; either failing fails
-FINAL_LAYOUT ?= $(FLOW_RESULTS)/final.def $(FLOW_RESULTS)/final.gds
+# The whole sign-off run on the repaired layout, then the project's own checks; either failing fails
+FINAL_LAYOUT ?= $(FLOW_RESULTS)/eco.def $(FLOW_RESULTS)/eco.gds
 
-.PHONY: signoff
+# The sub-make keeps the sign-off command off the line that calls it, so that make -n only prints it
+.PHONY: signoff signoff-run
 signoff: $(SYNTH_NETLIST) $(FINAL_LAYOUT) $(KIT_VIEWS)
-	status=0; signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; $(MAKE) -k owncheck || status=1; exit $$status
+	$(MAKE) -k -j1 signoff-run owncheck
+
+signoff-run:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D layout=$(basename $(firstword $(FINAL_LAYOUT))) --out $(SIGNOFF_OUT)

@@ -1,6 +1,79 @@
 # Repair of the routed design
 
 source flow/settings.tcl
+
+# Find sign-off's run on the routed design
+set signoff_dir [setting ECO_SIGNOFF ""]
+if {$signoff_dir eq ""} {
+    error "eco: set ECO_SIGNOFF to the output folder of sign-off's run on the routed design"
+}
+set corner_spef [list ss $signoff_dir/parasitics/ss_100C_1v60.spef ff $signoff_dir/parasitics/ff_n40C_1v95.spef]
+foreach {corner spef} $corner_spef {
+    if {![file exists $spef]} {
+        error "eco: no parasitics $spef in sign-off's run"
+    }
+}
+
+# Read the antenna violations from sign-off's report
+# Each violated limit follows the line with the ratio that it limits. The report holds no count, so
+# the pin count in the check's log tells a whole report from a cut one.
+set antenna_report $signoff_dir/antenna/antenna.rpt
+set antenna_log $signoff_dir/antenna/antenna.log
+foreach file [list $antenna_report $antenna_log] {
+    if {![file exists $file]} {
+        error "eco: no $file in sign-off's run"
+    }
+}
+set log [open $antenna_log]
+set reported_pins ""
+regexp {ANT-0001\] Found (\d+) pin violations} [read $log] -> reported_pins
+close $log
+if {$reported_pins eq ""} {
+    error "eco: $antenna_log gives no pin count, so the check did not finish"
+}
+set antenna_violations {}
+set net ""
+set pin ""
+set layer ""
+set ratio ""
+set report [open $antenna_report]
+set line_number 0
+foreach line [split [read $report] \n] {
+    incr line_number
+    if {[regexp {^Net:\s+(\S+)\s*$} $line -> net]} {
+        set pin ""
+        set layer ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)\s+\(\S+\)\s*$} $line -> pin]} {
+        set layer ""
+    } elseif {[regexp {^\s+Layer:\s+(\S+)\s*$} $line -> layer]} {
+        set ratio ""
+    } elseif {[regexp {^\s+(?:Partial|Cumulative) area ratio:\s+([0-9.]+)\s*$} $line -> ratio]} {
+    } elseif {[regexp {^\s+Required ratio:\s+([0-9.]+) \([A-Za-z ]+\)\s*(\(VIOLATED\))?\s*$} $line -> limit violated]} {
+        if {$violated eq ""} {
+            continue
+        }
+        if {$net eq "" || $pin eq "" || $layer eq "" || $ratio eq ""} {
+            error "eco: $antenna_report:$line_number: violation without its net, pin, layer or ratio"
+        }
+        set excess [expr {$ratio / max($limit, 1e-3)}]
+        if {![dict exists $antenna_violations $pin] || $excess > [dict get $antenna_violations $pin excess]} {
+            dict set antenna_violations $pin [dict create net $net layer $layer ratio $ratio limit $limit excess $excess]
+        }
+    } elseif {[regexp -nocase {violat|^\s*(Net|Pin|Layer):|ratio} $line]} {
+        error "eco: $antenna_report:$line_number: cannot read \"[string trim $line]\""
+    }
+}
+close $report
+if {$reported_pins != [dict size $antenna_violations]} {
+    error "eco: $antenna_log counts $reported_pins pin violations, and $antenna_report holds [dict size $antenna_violations]"
+}
+dict for {pin violation} $antenna_violations {
+    dict with violation {
+        puts [format "eco: antenna %s on %s at %s (ratio %.2f, at most %.2f)" $net $layer $pin $ratio $limit]
+    }
+}
+puts "eco: $reported_pins antenna pins in $antenna_report"
+
 read_kit_corners
 read_db $results/final.odb
 source $platform_rc
@@ -12,19 +85,37 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
 
+# Find a pin in the database by its full name
+proc find_iterm {name} {
+    global block
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        error "eco: no cell for $name"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+        error "eco: no pin $name"
+    }
+    return $iterm
+}
+
+# Check that the report is of this layout
+dict for {pin violation} $antenna_violations {
+    set net [[find_iterm $pin] getNet]
+    if {$net eq "NULL" || [string map {\\ {}} [$net getName]] ne [string map {\\ {}} [dict get $violation net]]} {
+        error "eco: $pin is not on [dict get $violation net] in $results/final.odb, so $antenna_report is of another layout"
+    }
+}
+
 # Read sign-off's parasitics of the routed design at each corner
 # They are read rather than extracted here, since extraction drops the router's patches from the
 # database that is written below.
-set parasitics [setting ECO_PARASITICS ""]
-set corner_spef [list ss $parasitics/ss_100C_1v60.spef ff $parasitics/ff_n40C_1v95.spef]
 foreach {corner spef} $corner_spef {
-    if {![file exists $spef]} {
-        error "eco: no parasitics $spef (set ECO_PARASITICS to sign-off's parasitics folder)"
-    }
     read_spef -corner $corner $spef
 }
 
-# Time the design in monitor, the mode whose removal and hold the flow never repaired
+# Time the design in monitor first, the mode whose removal and hold the flow never repairs
 set ::clock_tree_built 1
 read_sdc constraints/monitor.sdc
 set_propagated_clock [all_clocks]
@@ -166,97 +257,107 @@ foreach driver $leaves {
 global_connect
 puts "eco: [dict size $branches] clock branches split, [llength $leaves] leaves mended"
 
-# Find a pin in the database by its full name
-proc find_iterm {name} {
-    global block
-    set slash [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-        error "eco: no cell for $name"
+# Protect the gates under long met4 wires that sign-off found over the limit
+# The router's own check reads the side-area ratio on met4 several times lower than sign-off does,
+# so its repair leaves some pins over the limit. A signal pin gets a buffer beside it, whose gate is
+# several times larger than the pin's. A pin on a net that carries a clock gets diodes alone, since
+# a buffer there would move a leg of the switch or a branch of a tree.
+set antenna_buffer sky130_fd_sc_hd__buf_8
+set antenna_diodes 6
+set diode_master [$db findMaster sky130_fd_sc_hd__diode_2]
+set guarded 0
+set diode_pins 0
+dict for {name violation} $antenna_violations {
+    set iterm [find_iterm $name]
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+    if {[$net getSigType] eq "CLOCK" || [sta::is_clock [get_pins $name]]} {
+        for {set index 0} {$index < $antenna_diodes} {incr index} {
+            set diode [odb::dbInst_create $block $diode_master antenna_clock_diode_[$iterm getId]_$index]
+            [$diode findITerm DIODE] connect $net
+            $diode setLocation [$box xCenter] [$box yCenter]
+            $diode setPlacementStatus PLACED
+        }
+        incr diode_pins
+    } else {
+        insert_buffer -buffer_cell $antenna_buffer -load_pins [list $name] \
+            -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+            -buffer_name antenna_guard -net_name antenna_guard
+        incr guarded
     }
-    return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+}
+global_connect
+set antenna_cells [get_cells -quiet {antenna_guard* antenna_clock_diode_*}]
+if {[llength $antenna_cells]} {
+    set_dont_touch $antenna_cells
+}
+puts "eco: $guarded antenna buffers, [expr {$diode_pins * $antenna_diodes}] diodes on $diode_pins clock pins"
+
+# Delay the ends of some checks that miss the hold margin at either corner
+# Each round puts one delay cell before the failing pins of each net and times the design again,
+# until no end misses or the rounds run out. What is left is reported for sign-off to judge.
+set delay_cell sky130_fd_sc_hd__dlygate4sd3_1
+set delay_rounds 8
+proc delay_failing_ends {roles name} {
+    global delay_cell delay_rounds hold_margin dbu
+    set inserted 0
+    for {set round 0} {1} {incr round} {
+        set failing {}
+        foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000000 -slack_max $hold_margin] {
+            if {[$end check_role] ni $roles} {
+                continue
+            }
+            set pin [$end pin]
+            set label [get_full_name $pin]
+            puts [format "eco: %s round %d, %s at %.3f ns" $name $round $label [sta::time_sta_ui [$end slack]]]
+            if {[$pin is_top_level_port]} {
+                puts "eco: $label is a port and is left as it is"
+                continue
+            }
+            dict lappend failing [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+        if {![dict size $failing] || $round == $delay_rounds} {
+            break
+        }
+        dict for {net pins} $failing {
+            set box [[find_iterm [get_full_name [lindex $pins 0]]] getBBox]
+            insert_buffer -buffer_cell $delay_cell -load_pins $pins \
+                -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+                -buffer_name ${name}_delay -net_name ${name}_delay
+            incr inserted
+        }
+    }
+    set cells [get_cells -quiet ${name}_delay*]
+    if {[llength $cells]} {
+        set_dont_touch $cells
+    }
+    puts "eco: $name, $inserted delay cells in $round rounds, [dict size $failing] nets still under the margin"
 }
 
-# Worst hold or removal slack over some pins, both corners
-proc worst_hold {pins} {
-    set worst 1.0e9
-    foreach name $pins {
-        set worst [expr {min($worst, [get_property [get_pins $name] slack_min])}]
-    }
-    return $worst
-}
-
-# Delay the core reset into its synchronizer until removal holds at both corners
-# In monitor clk_core is clk_ref through the switch and its tree, so the core reset, launched on
-# clk_ref, is released at its synchronizer before the late clk_core edge that it must follow.
-set removal_pins {
-    u_core_reset_sync.first_stage$_DFF_PN0_/RESET_B
-    u_core_reset_sync.second_stage$_DFF_PN0_/RESET_B
-}
-set removal_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
-set removal_box [[find_iterm [lindex $removal_pins 0]] getBBox]
-set removal_delays 0
-while {[set slack [worst_hold $removal_pins]] < $hold_margin && $removal_delays < 8} {
-    puts [format "eco: removal slack %.3f ns after %d delay cells" $slack $removal_delays]
-    insert_buffer -buffer_cell $removal_delay_cell -load_pins $removal_pins \
-        -location [list [expr {[$removal_box xCenter] / double($dbu)}] [expr {[$removal_box yCenter] / double($dbu)}]] \
-        -buffer_name reset_delay -net_name reset_delay
-    incr removal_delays
-}
-puts [format "eco: removal slack %.3f ns after %d delay cells" $slack $removal_delays]
+# Delay the clears of the reset synchronizers until removal holds in monitor
+# In monitor clk_core is clk_ref through the switch and its tree, so a reset launched on clk_ref
+# is released at its synchronizer before the late clk_core edge that it must follow.
+delay_failing_ends {removal} removal
 
 # Repair what else misses hold in the mode, the skew of the split clock branches included
 repair_timing -hold -hold_margin 0.05
 report_eco monitor_repaired
 
-# Delay the shift-mode inputs whose synchronizers hold against the late tree
-# In shift the tester's inputs count from the mean arrival of every tree on clk_ref, and the
-# demodulator acknowledge reaches its synchronizer, clocked about 4 ns after the pin, with no
-# delay. Its functional paths are crossings with no hold check, bounded at 15.38 ns.
-set shift_hold_pins {u_register_port.u_switch_controller.u_slow_ack_sync.first_stage$_DFF_P_/D}
-set shift_delay_cell sky130_fd_sc_hd__dlygate4sd3_1
-foreach name $shift_hold_pins {
-    set box [[find_iterm $name] getBBox]
-    insert_buffer -buffer_cell $shift_delay_cell -load_pins [list $name] \
-        -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
-        -buffer_name shift_hold -net_name shift_hold
-}
-puts "eco: [llength $shift_hold_pins] shift-mode inputs delayed"
+# Time the design in shift
+# The first named mode takes over both corners and their parasitics, and drops the monitor
+# constraints. shift.sdc counts the tester's ports from the mean clock arrival at the moment it is
+# read, so it is read after the parasitics.
+set_mode shift
+read_sdc constraints/shift.sdc
+set_propagated_clock [all_clocks]
+report_eco shift_before
 
-# Protect the gates under long met4 wires
-# The router's own check reads the side-area ratio on met4 several times lower than sign-off does,
-# so its repair left these pins over the limit, which sign-off found on the routed design. A signal
-# pin gets a buffer beside it, whose gate is several times larger than the pin's, and a clock pin
-# gets diodes alone, since a buffer would move the switch's clk_ref leg.
-set antenna_buffer sky130_fd_sc_hd__buf_8
-set antenna_pins {
-    scan_hop5756/A
-    hold7628/A
-    u_clock_switch.u_pll_state/SCD
-    u_guard_search.g_sum[4].u_peak_tracker.position[8]$_SDFFE_PP0P_/SCD
-}
-set antenna_clock_pins {u_clock_switch.u_ref_gate/CLK}
-set antenna_diodes 6
-foreach name $antenna_pins {
-    set box [[find_iterm $name] getBBox]
-    insert_buffer -buffer_cell $antenna_buffer -load_pins [list $name] \
-        -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
-        -buffer_name antenna_guard -net_name antenna_guard
-}
-set diode_master [$db findMaster sky130_fd_sc_hd__diode_2]
-foreach name $antenna_clock_pins {
-    set iterm [find_iterm $name]
-    set box [$iterm getBBox]
-    for {set index 0} {$index < $antenna_diodes} {incr index} {
-        set diode [odb::dbInst_create $block $diode_master antenna_clock_diode_[$iterm getId]_$index]
-        [$diode findITerm DIODE] connect [$iterm getNet]
-        $diode setLocation [$box xCenter] [$box yCenter]
-        $diode setPlacementStatus PLACED
-    }
-}
-global_connect
-set_dont_touch [get_cells {antenna_guard* antenna_clock_diode_*}]
-puts "eco: [llength $antenna_pins] antenna buffers, [expr {[llength $antenna_clock_pins] * $antenna_diodes}] clock diodes"
+# Delay the ends that miss hold in shift
+# The tester's inputs count from the mean arrival of every tree on clk_ref, so an input into a
+# register clocked late in the tree, such as the dem_slow_ack synchronizer, misses hold. Its
+# functional paths are crossings with no hold check.
+delay_failing_ends {hold} shift_hold
+report_eco shift_repaired
 
 # Place the new and resized cells, with the others held where they are
 set held {}
@@ -335,7 +436,7 @@ foreach {corner rules} [list ss $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rule
     write_spef $results/eco/$corner.spef
     read_spef -corner $corner $results/eco/$corner.spef
 }
-report_eco monitor_routed
+report_eco shift_routed
 report_checks -path_delay max -format end -group_path_count 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area

@@ -106,21 +106,36 @@ $(FLOW_RESULTS)/panpipe_acq.png: $(FLOW_RESULTS)/picture.hash
 	    || { tail -20 $(FLOW_RESULTS)/logs/picture.log; exit 1; }
 	@echo "flow: wrote $@"
 
-# Repair of the routed design, from sign-off's parasitics of final.odb
-ECO_PARASITICS ?=
-export ECO_PARASITICS
-eco_inputs := flow/eco.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) constraints/monitor.sdc $(FLOW_RESULTS)/final.odb \
-    $(wildcard $(ECO_PARASITICS)/*.spef)
-eco_gds_inputs := flow/gds.py $(FLOW_RESULTS)/eco.def
-$(foreach stage,eco eco_gds,$(eval $(FLOW_RESULTS)/$(stage).hash: $($(stage)_inputs)))
+# Sign-off's parasitics and antenna report of the routed design, which the repair reads
+# The routed design is expected to miss sign-off, so only a missing report stops the chain here.
+# The run's folder follows no FLOW_RESULTS of its own, so give each results folder its own ECO_SIGNOFF.
+ECO_SIGNOFF ?= build/signoff_routed
+export ECO_SIGNOFF
+eco_signoff_files := $(ECO_SIGNOFF)/antenna/antenna.rpt $(ECO_SIGNOFF)/antenna/antenna.log \
+    $(ECO_SIGNOFF)/parasitics/ss_100C_1v60.spef $(ECO_SIGNOFF)/parasitics/ff_n40C_1v95.spef
+signoff_routed_inputs := $(CONFIG) $(CONFIG:.toml=.limits.toml) $(FLOW_KIT) $(FLOW_RESULTS)/final.def
 
-.PHONY: eco
+# Repair of the routed design
+eco_inputs := flow/eco.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) constraints/monitor.sdc constraints/shift.sdc \
+    $(FLOW_RESULTS)/final.odb $(eco_signoff_files)
+eco_gds_inputs := flow/gds.py $(FLOW_RESULTS)/eco.def
+$(foreach stage,signoff_routed eco eco_gds,$(eval $(FLOW_RESULTS)/$(stage).hash: $($(stage)_inputs)))
+
+.PHONY: signoff-routed eco
+signoff-routed: $(eco_signoff_files)
 eco: $(FLOW_RESULTS)/eco.def $(FLOW_RESULTS)/eco.gds
 
+$(eco_signoff_files) &: $(FLOW_RESULTS)/signoff_routed.hash | $(FLOW_RESULTS)/final.gds
+	rm -f $(eco_signoff_files)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only slack,antenna -D layout=$(FLOW_RESULTS)/final --out $(ECO_SIGNOFF) \
+	    > $(FLOW_RESULTS)/logs/signoff_routed.log 2>&1 || echo "flow: the routed design misses sign-off"
+	@grep SIGNOFF $(FLOW_RESULTS)/logs/signoff_routed.log || true
+	@for file in $(eco_signoff_files); do test -f $$file || { echo "flow: sign-off wrote no $$file"; exit 1; }; done
+	@echo "flow: signoff_routed done"
+
 $(FLOW_RESULTS)/eco.odb $(FLOW_RESULTS)/eco.def $(FLOW_RESULTS)/eco.v $(FLOW_RESULTS)/eco.spef &: $(FLOW_RESULTS)/eco.hash
-	@test -n "$(ECO_PARASITICS)" || { echo "flow: set ECO_PARASITICS to sign-off's parasitics folder"; exit 1; }
 	$(call run_stage,flow/eco.tcl,eco)
-	@cat $(FLOW_RESULTS)/reports/eco_monitor_routed.rpt
+	@cat $(FLOW_RESULTS)/reports/eco_monitor_repaired.rpt $(FLOW_RESULTS)/reports/eco_shift_routed.rpt
 
 $(FLOW_RESULTS)/eco.gds: $(FLOW_RESULTS)/eco_gds.hash
 	$(PYTHON_EXE) flow/gds.py --def $(FLOW_RESULTS)/eco.def --out $@ --work $(FLOW_RESULTS)/eco_gds \

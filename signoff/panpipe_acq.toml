@@ -5,9 +5,9 @@ patience = 3
 # clk_pll and clk_cfg come from one PLL, clk_cfg divided by two with its edges aligned
 related_clocks = [["clk_pll", "clk_cfg"]]
 
-# The layout that the layout checks read; CI points it at the placed design
+# The repaired layout that the layout checks read; CI points it at the placed design
 [vars]
-layout = "build/flow/final"
+layout = "build/flow/eco"
 
 [files]
 synth = "build/synth/panpipe_acq.v"
