@@ -101,5 +101,8 @@ FINAL_LAYOUT ?= $(FLOW_RESULTS)/eco.def $(FLOW_RESULTS)/eco.gds
 signoff: $(SYNTH_NETLIST) $(FINAL_LAYOUT) $(KIT_VIEWS)
 	$(MAKE) -k -j1 signoff-run owncheck
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff-run:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D layout=$(basename $(firstword $(FINAL_LAYOUT))) --out $(SIGNOFF_OUT)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D layout=$(basename $(firstword $(FINAL_LAYOUT))) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
