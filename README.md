@@ -57,6 +57,7 @@ It runs the sign-off command's lock, design, bench and mutants checks on the RTL
 | `make check-floorplan` | the floorplan and scan check |
 | `make equivalence` | the placed netlist against the RTL |
 | `make bench`, `make mutants`, `make early` | sign-off checks on the RTL and the placed layout |
+| `make views` | the hand-off views of the repaired layout: the abstract, and the constraints of both functional modes with a timing model at each corner (slow, typical, fast) |
 | `make signoff` | the whole sign-off run on the final layout, then the project's own checks |
 
 ## Where things are
