@@ -113,9 +113,10 @@ module demod_source (
     bin_pointer = 0;
   endtask
 
-  task automatic load_tmcc(input string path, input int symbols);
-    $readmemh(path, tmcc_memory, 0, symbols - 1);
-    tmcc_length = symbols;
+  // Load a TMCC sequence behind a lead-in of the given length, which the test fills
+  task automatic load_tmcc(input string path, input int symbols, input int lead);
+    $readmemh(path, tmcc_memory, lead, lead + symbols - 1);
+    tmcc_length = lead + symbols;
   endtask
 
   // Present words on the falling edge, half a cycle before the design takes them

@@ -182,6 +182,22 @@ module panpipe_acq_tb;
     .dem_alarm           (dem_alarm)
   );
 
+  // Judge the clk_core outputs while core_rst_n is low. clk_core stops at the fall, so none of
+  // them may change until the release.
+  realtime core_reset_fall = 0;
+
+  always @(negedge core_rst_n) begin
+    core_reset_fall = $realtime;
+  end
+
+  always @(dem_mode or dem_guard or dem_timing or dem_ffo or dem_ifo or dem_estimate_valid or dem_estimate_update or
+           dem_tmcc_info or dem_tmcc_error or dem_tmcc_valid or dem_tmcc_update or dem_lock or dem_alarm or
+           dem_slow_request) begin
+    if (u_check.armed && core_rst_n === 1'b0 && $realtime > core_reset_fall) begin
+      fail($sformatf("a clk_core output changed %0.3f ns after core_rst_n fell", $realtime - core_reset_fall));
+    end
+  end
+
   // Run state
   string       test_name;
   int          seed;
@@ -244,7 +260,7 @@ module panpipe_acq_tb;
       pll_period = 13.333;
     end
     if (!$value$plusargs("timeout_us=%d", limit_us)) begin
-      limit_us = (test_name == "workload" || test_name == "tmcc") ? 45000 : 8000;
+      limit_us = (test_name == "tmcc") ? 55000 : (test_name == "workload") ? 45000 : 8000;
     end
     void'($urandom(seed));
     pll_high = $floor(pll_period * 500.0 + 0.5) / 1000.0;
@@ -731,14 +747,32 @@ module panpipe_acq_tb;
     check_estimate_registers();
   endtask
 
-  // Start the TMCC sequence on the next symbol, with the decoder just enabled
+  // Start the TMCC sequence on the next symbol, with the decoder just enabled. A lead-in frame
+  // carries only the first frame's sync word, so frame sync meets that word twice and must start
+  // again from the second. It then stands where a search that found the word would, so the
+  // sequence's records still hold.
   task automatic start_tmcc(input string name);
-    int symbols;
+    int          symbols;
+    logic [15:0] first_word;
     require_file({cases, "/expect_", name, ".hex"});
     require_file({cases, "/", name, ".hex"});
     $readmemh({cases, "/expect_", name, ".hex"}, tmcc_expect);
     symbols = int'(tmcc_expect[1]);
-    u_source.load_tmcc({cases, "/", name, ".hex"}, symbols);
+    u_source.load_tmcc({cases, "/", name, ".hex"}, symbols, TMCC_LEAD_SYMBOLS);
+
+    // copy the phases of B0 to B16 into the lead-in, then hold the phase of B16
+    for (int symbol = 0; symbol < TMCC_LEAD_SYMBOLS; symbol++) begin
+      int source;
+      source = TMCC_LEAD_SYMBOLS + (symbol < 16 ? symbol : 16);
+      u_source.tmcc_memory[symbol] = {3'b000, u_source.tmcc_memory[source][0]};
+    end
+
+    // check that the sequence opens with a sync word, or the lead-in tests nothing
+    for (int bit_number = 1; bit_number <= 16; bit_number++) begin
+      first_word[16 - bit_number] = u_source.tmcc_memory[bit_number][0] ^ u_source.tmcc_memory[bit_number - 1][0];
+    end
+    check(first_word == SYNC_W0 || first_word == SYNC_W1,
+          $sformatf("TMCC sequence %s opens with %016b in B1 to B16, not a sync word", name, first_word));
 
     // the TMCC carriers move to the found offset two symbols after the search
     wait (u_source.symbol_count >= tmcc_ready_symbol + 2);
@@ -751,7 +785,7 @@ module panpipe_acq_tb;
     u_source.tmcc_overlay = 1;
     u_source.frame_end_cycles.delete();
     u_source.pause_request = 0;
-    $display("%t TMCC sequence %s started: %0d frames", $realtime, name, tmcc_expect[0]);
+    $display("%t TMCC sequence %s started: a lead-in frame and %0d frames", $realtime, name, tmcc_expect[0]);
   endtask
 
   function automatic logic [31:0] frame_word(input int frame, input int word);
@@ -1231,6 +1265,57 @@ module panpipe_acq_tb;
     // each pulse may drop 26 cycles of words at the standby rate and the two words the FIFO holds
     intake_check("after one-cycle dem_rst_n", 4 * (4 + 1 + 2), 0);
     reg_read_expect(ADDR_CONTROL, control_value, 32'hFFFF_FFFF);
+
+    reset_before_edge();
+  endtask
+
+  // Count the clk_pll edges from the answer to a CLOCK_SELECT write of 0 to the rise of
+  // dem_slow_request. The path is synchronous while clk_core runs from clk_pll, so the count repeats.
+  task automatic time_slow_request(output int edges);
+    edges = 0;
+    fork
+      reg_write(ADDR_CLOCK_SELECT, 32'h0);
+      begin
+        @(posedge axi_bvalid);
+        while (dem_slow_request !== 1'b1 && edges < 64) begin
+          @(posedge clk_pll);
+          #1.0;
+          edges++;
+        end
+      end
+    join
+  endtask
+
+  // Pull core_rst_n low in the high phase of the clk_pll edge before the one that would raise
+  // dem_slow_request. clk_core must give no further edge, so dem_slow_request stays low.
+  task automatic reset_before_edge();
+    int edges;
+    $display("%t core_rst_n one clk_pll edge before dem_slow_request rises", $realtime);
+    wait_cfg(16);
+    time_slow_request(edges);
+    $display("%t dem_slow_request rose on the clk_pll edge %0d after the write answer", $realtime, edges);
+    check(edges > 1 && edges < 64, $sformatf("dem_slow_request rose %0d clk_pll edges after the write answer", edges));
+    poll(ADDR_CLOCK_STATUS, 32'h3, 32'h0, 500, "CLOCK_STATUS off clk_pll");
+    switch_to_pll();
+    wait_slow_release(400);
+    wait_cfg(16);
+    fork
+      reg_write(ADDR_CLOCK_SELECT, 32'h0);
+      begin
+        @(posedge axi_bvalid);
+        repeat (edges - 1) @(posedge clk_pll);
+        #1.0;
+        check(dem_slow_request === 1'b0, "dem_slow_request rose before the timed core_rst_n");
+        core_rst_n = 0;
+      end
+    join
+    wait_ref(4);
+    check(dem_slow_request === 1'b0, "dem_slow_request rose while core_rst_n was low");
+    core_rst_n = 1;
+    poll(ADDR_CLOCK_STATUS, 32'h4, 32'h4, 500, "CLOCK_STATUS.ready after the timed core_rst_n");
+    check(dem_slow_request === 1'b1, "dem_slow_request low after the timed core_rst_n");
+    switch_to_pll();
+    wait_slow_release(400);
   endtask
 
   // Switch the core clock back and forth while words and writes flow

@@ -94,6 +94,11 @@ package panpipe_bench_pkg;
   localparam int FLAG_ALARM = 1;
   localparam int FLAG_LOCK = 2;
 
+  // TMCC frame and sync words, B1 in the highest bit
+  localparam int TMCC_LEAD_SYMBOLS = 204;
+  localparam logic [15:0] SYNC_W0 = 16'b0011_0101_1110_1110;
+  localparam logic [15:0] SYNC_W1 = 16'b1100_1010_0001_0001;
+
   // one estimate or TMCC update seen at the ports
   typedef struct {
     realtime     time_ns;
