@@ -28,4 +28,18 @@ The demodulator has no back-pressure. Keep to one bin in each ``clk_dem`` cycle 
 Views
 -----
 
-The flow writes the GDS, the DEF and the extracted SPEF of the routed block under ``build/flow``. The abstract, the Liberty views of both functional modes and the hand-off SDC are not built yet.
+The repaired layout is ``build/flow/eco.gds`` and ``eco.def``, which ``make signoff`` signs off. ``make views`` writes the hand-off views of that layout under ``build/flow/views``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``panpipe_acq.lef``
+     - the abstract, with signal pins on met2 and met3, supply pins on met5, and every layer closed beyond a band along the edge, the keep-out included
+   * - ``panpipe_acq_MODE_CORNER.lib``
+     - timing models of ``acquisition`` and ``monitor`` at ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, each written with only its corner loaded and with extracted parasitics
+   * - ``panpipe_acq_MODE.sdc``
+     - the constraints of each functional mode behind the clock tree
+
+The models leave out the exceptions that name internal points (``-through`` or ``-to`` a pin inside the block), so they may be tighter than the block's own timing. The hand-off SDC names internal register clock pins in its port budgets, so it serves the flat netlist only. The views have not been used in a top yet.

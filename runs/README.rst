@@ -60,3 +60,30 @@ Each row is one layout or synthesis run that decided something; its record is th
      - none
      - 0 (router); deck not run
      - 49 cells added
+   * - 06 core clock insertion
+     - 9f33291 to f5bc4d2
+     - GDS, each trial
+     - +1.19 to +1.54 (flow's check)
+     - 0
+     - +0.10 (flow's check); monitor removal -0.808 at ss before repair
+     - none
+     - 93 npc.2 at and2_0 (deck, on the layout after 9f33291)
+     - 35,840 cells at synthesis
+   * - 07 make signoff from a clean checkout
+     - e977e6f
+     - GDS, repair and sign-off
+     - +1.367
+     - 0
+     - +0.108 at ff; worst of all modes +0.100 (shift, ff)
+     - none
+     - 0
+     - 47.7%, 35,840 cells at synthesis
+   * - 08 sign-off pass
+     - 27c5761
+     - GDS, repair and sign-off (SIGNOFF PASS)
+     - +1.367
+     - 0
+     - +0.108 at ff; worst of all modes +0.100 (shift, ff)
+     - none
+     - 0
+     - 47.7%, 35,840 cells at synthesis
