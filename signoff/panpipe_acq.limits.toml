@@ -99,3 +99,9 @@ min = 1.0
 [[goal]]
 figure = "bench_samples_per_core_cycle"
 min = 0.5
+
+# outline at RTL freeze: 46% of the outline less the keep-out, for the frozen cell area
+# (0.5265 mm2) and seven SRAMs (1.9918 mm2), so W = 2.684 mm and H = 2.147 mm
+[[goal]]
+figure = "die_area_um2"
+max = 5770000
