@@ -93,6 +93,22 @@ owncheck:
 	python3 tests/switchover/run.py --netlist $(FINAL_NETLIST) --flop-delay
 	python3 tests/clock_report/run.py --db $(firstword $(FINAL_LAYOUT)) --spef $(FINAL_SPEF)
 
+# Placement picture by unit of the repaired layout
+UNITS_PICTURE_TITLE ?= Placement by unit, repaired layout
+
+.PHONY: units-picture
+units-picture: $(FLOW_RESULTS)/eco.def $(KIT_VIEWS)
+	$(PYTHON_EXE) flow/unit_picture.py --def $(FLOW_RESULTS)/eco.def --sram-lef build/kit/$(SRAM).lef \
+	    --title "$(UNITS_PICTURE_TITLE)" --out doc/units_placement.png
+
+# Tables of the worst paths and of the repair's cells for a run record, from the sign-off run
+RECORD_RUN ?=
+
+.PHONY: records
+records:
+	python3 tests/records/paths.py --signoff $(SIGNOFF_OUT) --before $(FLOW_RESULTS)/final \
+	    --after $(FLOW_RESULTS)/eco --run "$(RECORD_RUN)" --out build/records/paths.rst
+
 # The whole sign-off run on the repaired layout, then the project's own checks; either failing fails
 FINAL_LAYOUT ?= $(FLOW_RESULTS)/eco.def $(FLOW_RESULTS)/eco.gds
 
