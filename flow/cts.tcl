@@ -280,31 +280,72 @@ proc crossing_arrivals {} {
     return [concat $means [llength $cfg_pins]]
 }
 
-# Delay the clk_cfg tree, which starts early at its own pin, to meet clk_core at the register crossing
-# Each step takes the largest cell that does not overshoot.
-set cfg_mux_net [get_nets -of_objects [get_pins u_cfg_clock_mux.u_cell/X]]
-set mux_box [[$block findInst u_cfg_clock_mux.u_cell] getBBox]
-set delay_cells 0
-while 1 {
-    lassign [crossing_arrivals] cfg_mean core_mean crossing_pins
-    set gap [expr {$core_mean - $cfg_mean}]
-    puts [format "cts: crossing clk_cfg %.3f ns, clk_core %.3f ns over %d pins, gap %.3f ns" \
-              $cfg_mean $core_mean $crossing_pins $gap]
-    set cell ""
-    foreach {step master} $cfg_delay_cells {
-        if {$gap > $step} {
-            set cell $master
-            break
+# Take a delay cell out again, joining its loads to its input net
+proc remove_delay_cell {inst} {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
         }
     }
-    if {$cell eq "" || $delay_cells >= 12} {
-        break
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+        $iterm connect $input_net
     }
-    insert_buffer -buffer_cell $cell -net $cfg_mux_net -buffer_name cfg_tree_delay -net_name cfg_tree_delay \
+    odb::dbNet_destroy $output_net
+}
+
+# Delay the clk_cfg tree, which starts early at its own pin, to meet clk_core at the register crossing
+# Each step tries every cell and keeps the one that brings the two trees closest, since a cell's
+# delay depends on the tree that it drives.
+set mux_box [[$block findInst u_cfg_clock_mux.u_cell] getBBox]
+set mux_pin [[$block findInst u_cfg_clock_mux.u_cell] findITerm X]
+proc insert_delay_cell {cell} {
+    global mux_box mux_pin dbu
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_pins u_cfg_clock_mux.u_cell/X]] \
+        -buffer_name cfg_tree_delay -net_name cfg_tree_delay \
         -location [list [expr {[$mux_box xMax] / double($dbu)}] [expr {[$mux_box yMin] / double($dbu)}]]
-    incr delay_cells
     detailed_placement
     estimate_parasitics -placement
+    foreach iterm [[$mux_pin getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "cts: no delay cell behind u_cfg_clock_mux.u_cell"
+}
+set delay_cells 0
+lassign [crossing_arrivals] cfg_mean core_mean crossing_pins
+set gap [expr {$core_mean - $cfg_mean}]
+puts [format "cts: crossing clk_cfg %.3f ns, clk_core %.3f ns over %d pins, gap %.3f ns" \
+          $cfg_mean $core_mean $crossing_pins $gap]
+while {$delay_cells < 12 && $gap > 0.0} {
+    set best ""
+    set best_gap $gap
+    foreach cell $cfg_delay_cells {
+        set inserted [insert_delay_cell $cell]
+        lassign [crossing_arrivals] cfg_mean core_mean crossing_pins
+        set trial_gap [expr {$core_mean - $cfg_mean}]
+        puts [format "cts: with %s the gap would be %.3f ns" $cell $trial_gap]
+        if {abs($trial_gap) < abs($best_gap) - 0.02} {
+            set best $cell
+            set best_gap $trial_gap
+        }
+        remove_delay_cell $inserted
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    if {$best eq ""} {
+        break
+    }
+    insert_delay_cell $best
+    lassign [crossing_arrivals] cfg_mean core_mean crossing_pins
+    set gap [expr {$core_mean - $cfg_mean}]
+    incr delay_cells
+    puts [format "cts: %s ahead of the clk_cfg tree, crossing clk_cfg %.3f ns, clk_core %.3f ns, gap %.3f ns" \
+              $best $cfg_mean $core_mean $gap]
 }
 puts "cts: $delay_cells delay cells ahead of the clk_cfg tree"
 if {abs($gap) > $crossing_limit} {

@@ -91,6 +91,7 @@ set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_cluster_size 64
 set cts_cluster_diameter 300
 set trunk_pin_offset 15.0
+set switch_gate_cell sky130_fd_sc_hd__dlclkp_4
 set insertion_limit 3.5
 set skew_limit 0.6
 
@@ -100,11 +101,10 @@ set skew_limit 0.6
 set cts_tree_cells {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 set cts_tree_cluster_size 64
 set cts_tree_cluster_diameter 400
-# Delay cells for clk_cfg, each used while the gap to clk_core exceeds its figure (ns)
+# Delay cells for clk_cfg, largest first
 set cfg_delay_cells {
-    1.1 sky130_fd_sc_hd__clkdlybuf4s50_2
-    0.7 sky130_fd_sc_hd__clkdlybuf4s25_2
-    0.4 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_2
 }
 set crossing_limit 0.6
 set hold_margin 0.10
@@ -125,13 +125,17 @@ set rc_rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 set ocv_derate 0.05
 set sram_derate 0.10
 
-# Read the kit and the design
-proc read_kit {} {
-    global tech_lef cell_lef sram_lef slow_lib sram_lib
+# Read the kit, at the slow corner unless another is named
+proc read_kit {{corner ""}} {
+    global pdk tech_lef cell_lef sram_lef slow_lib sram_lib
     read_lef $tech_lef
     read_lef $cell_lef
     read_lef $sram_lef
-    read_liberty $slow_lib
+    if {$corner eq ""} {
+        read_liberty $slow_lib
+    } else {
+        read_liberty $pdk/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+    }
     read_liberty $sram_lib
 }
 
