@@ -50,6 +50,11 @@ EQUIVALENCE_DIR ?= build/equivalence
 equivalence: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	$(EQUIVALENCE) $(PLACED_NETLIST) build/synth/stages $(EQUIVALENCE_DIR)
 
+# The same for the netlist that the sign-off run writes from the repaired layout
+.PHONY: equivalence-final
+equivalence-final: $(SYNTH_NETLIST)
+	$(EQUIVALENCE) $(FINAL_NETLIST) build/synth/stages build/equivalence_final
+
 # Constraints and taps on the placed layout
 .PHONY: early
 early: $(PLACED_DEF) $(KIT_VIEWS)
@@ -78,8 +83,8 @@ ci:
 	$(MAKE) -k bench mutants synth place check-floorplan placed-layout equivalence early
 
 # The project's own checks: scan shift through every chain, no unknown output after reset, the
-# switchover test and the clock report, on the RTL and on the netlist and parasitics that the
-# sign-off run writes from the repaired layout
+# switchover test, equivalence with the RTL and the clock report at each corner, on the RTL and
+# on the netlist and parasitics that the sign-off run writes from the repaired layout
 SIGNOFF_OUT := build/signoff/$(TOP)
 FINAL_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 FINAL_SPEF ?= $(SIGNOFF_OUT)/parasitics/ss_100C_1v60.spef
@@ -91,7 +96,12 @@ owncheck:
 	python3 tests/xcheck/run.py --netlist $(FINAL_NETLIST) --flop-delay
 	python3 tests/switchover/run.py
 	python3 tests/switchover/run.py --netlist $(FINAL_NETLIST) --flop-delay
+	$(EQUIVALENCE) $(FINAL_NETLIST) build/synth/stages build/equivalence_final
 	python3 tests/clock_report/run.py --db $(firstword $(FINAL_LAYOUT)) --spef $(FINAL_SPEF)
+	for corner in tt_025C_1v80 ff_n40C_1v95; do \
+	    python3 tests/clock_report/run.py --db $(firstword $(FINAL_LAYOUT)) --corner $$corner \
+	        --spef $(SIGNOFF_OUT)/parasitics/$$corner.spef --out build/owncheck/clock_report/clock_report_$$corner.rpt; \
+	done
 
 # Placement picture by unit of the repaired layout
 UNITS_PICTURE_TITLE ?= Placement by unit, repaired layout

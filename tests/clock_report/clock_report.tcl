@@ -13,6 +13,7 @@ proc input {name default} {
 set database [input CLOCK_REPORT_DB build/flow/cts_trial.odb]
 set spef [input CLOCK_REPORT_SPEF ""]
 set report_file [input CLOCK_REPORT_FILE build/owncheck/clock_report/clock_report.rpt]
+set corner [input CLOCK_REPORT_CORNER ss_100C_1v60]
 
 # Limits of the specification, in ns
 set insertion_limit 3.5
@@ -60,7 +61,11 @@ if {![file exists $database]} {
     unmeasured "no database $database"
     finish
 }
-read_kit
+note "clock report: corner $corner"
+if {[catch {read_kit $corner} message]} {
+    unmeasured "no kit views at corner $corner ($message)"
+    finish
+}
 if {[file extension $database] eq ".def"} {
     read_def $database
 } else {

@@ -26,11 +26,13 @@ def main():
     parser = argparse.ArgumentParser(description="Report clk_core insertion and skew against their limits.")
     parser.add_argument("--db", default="build/flow/cts_trial.odb", help="database or DEF with a built clock tree")
     parser.add_argument("--spef", default="", help="extracted parasitics (default: estimated from the placement)")
+    parser.add_argument("--corner", default="ss_100C_1v60", help="corner of the cell library, as the parasitics")
     parser.add_argument("--out", default="build/owncheck/clock_report/clock_report.rpt", help="report file")
     parser.add_argument("--timeout", type=int, default=1800, help="wall-clock limit in seconds")
     args = parser.parse_args()
 
-    environment = dict(os.environ, CLOCK_REPORT_DB=args.db, CLOCK_REPORT_SPEF=args.spef, CLOCK_REPORT_FILE=args.out)
+    environment = dict(os.environ, CLOCK_REPORT_DB=args.db, CLOCK_REPORT_SPEF=args.spef, CLOCK_REPORT_FILE=args.out,
+                       CLOCK_REPORT_CORNER=args.corner)
     command = layout_command() + [SCRIPT]
     print("clock report: " + " ".join(command), flush=True)
     try:
