@@ -92,6 +92,8 @@ set cts_cluster_size 64
 set cts_cluster_diameter 300
 set trunk_pin_offset 15.0
 set switch_gate_cell sky130_fd_sc_hd__dlclkp_4
+set trunk_cell sky130_fd_sc_hd__clkinv_16
+set trunk_split 0.5
 set insertion_limit 3.5
 set skew_limit 0.6
 
@@ -106,6 +108,7 @@ set cfg_delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_4
     sky130_fd_sc_hd__clkbuf_2
 }
+set cfg_delay_slew 0.8
 set crossing_limit 0.6
 set hold_margin 0.10
 set setup_margin 0.0
