@@ -36,6 +36,7 @@ $(SYNTH_NETLIST): $(RTL) $(SDC) design.json tools/synth.tcl tools/tools.mk $(KIT
 
 # Floorplan, placement and the trial clock tree
 -include flow/flow.mk
+-include flow/handoff.mk
 
 # Equivalence of the last netlist through global placement, with its scan chains stitched, and the RTL
 PLACED_NETLIST ?= $(FLOW_RESULTS)/scan/$(TOP).v
@@ -119,13 +120,14 @@ records:
 	python3 tests/records/paths.py --signoff $(SIGNOFF_OUT) --before $(FLOW_RESULTS)/final \
 	    --after $(FLOW_RESULTS)/eco --run "$(RECORD_RUN)" --out build/records/paths.rst
 
-# The whole sign-off run on the repaired layout, then the project's own checks; either failing fails
+# The whole sign-off run on the repaired layout, then the project's own checks and the hand-off
+# views with their check; any failing fails
 FINAL_LAYOUT ?= $(FLOW_RESULTS)/eco.def $(FLOW_RESULTS)/eco.gds
 
 # The sub-make keeps the sign-off command off the line that calls it, so that make -n only prints it
 .PHONY: signoff signoff-run
 signoff: $(SYNTH_NETLIST) $(FINAL_LAYOUT) $(KIT_VIEWS)
-	$(MAKE) -k -j1 signoff-run owncheck
+	$(MAKE) -k -j1 signoff-run owncheck handoff-check
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=

@@ -185,6 +185,30 @@ Test
      - 8
      - Chain outputs while ``test_mode`` is 1, and 0 while it is 0. The RTL ties them to 0, since the chains are stitched in the layout.
 
+Pin placement
+~~~~~~~~~~~~~
+
+Every signal pin stands on the die edge of its interface, clear of the keep-out at the northeast corner. The supply pins are the ends of the horizontal met5 straps at the west and east edges. Each supply net also has one pin along its lowest met5 strap, near the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+   * - ``clk_pll``, ``clk_cfg``
+     - north
+     - met2
+   * - ``clk_dem``, ``dem_*``
+     - west
+     - met3
+   * - ``clk_ref``, ``core_rst_n``, ``axi_*``, ``test_mode``, ``scan_*``
+     - south
+     - met2
+   * - ``VDD``, ``VSS``
+     - west, east
+     - met5
+
 Registers
 ---------
 

@@ -142,26 +142,25 @@ $(FLOW_RESULTS)/eco.gds: $(FLOW_RESULTS)/eco_gds.hash
 	    > $(FLOW_RESULTS)/logs/eco_gds.log 2>&1 || { tail -20 $(FLOW_RESULTS)/logs/eco_gds.log; exit 1; }
 	@echo "flow: wrote $@"
 
-# Hand-off views of the repaired layout: the abstract, and the constraints of each functional mode
-# with a timing model at each corner, each in a session of its own
+# Hand-off views of the repaired layout: the abstract, and a timing model of each functional mode at
+# each corner, each in a session of its own, on the parasitics that sign-off extracted from the layout
 VIEWS_DIR := $(FLOW_RESULTS)/views
+VIEWS_SIGNOFF ?= build/signoff/panpipe_acq
+export VIEWS_SIGNOFF
 views_modes := acquisition monitor
 views_corners := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-views_sdc := $(foreach mode,$(views_modes),$(VIEWS_DIR)/panpipe_acq_$(mode).sdc)
 views_models := $(foreach mode,$(views_modes),$(foreach corner,$(views_corners),\
     $(VIEWS_DIR)/panpipe_acq_$(mode)_$(corner).lib))
 views_inputs := flow/views.tcl $(FLOW_SETTINGS) $(FLOW_KIT) \
-    $(sort $(FLOW_CONSTRAINTS) constraints/acquisition.sdc constraints/monitor.sdc) $(FLOW_RESULTS)/eco.odb
+    $(sort $(FLOW_CONSTRAINTS) constraints/acquisition.sdc constraints/monitor.sdc) $(FLOW_RESULTS)/eco.odb \
+    $(foreach corner,$(views_corners),$(VIEWS_SIGNOFF)/parasitics/$(corner).spef)
 $(FLOW_RESULTS)/views.hash: $(views_inputs)
 
 .PHONY: views
-views: $(VIEWS_DIR)/panpipe_acq.lef $(views_sdc) $(views_models)
+views: $(VIEWS_DIR)/panpipe_acq.lef $(views_models)
 
 $(VIEWS_DIR)/panpipe_acq.lef: $(FLOW_RESULTS)/views.hash
 	$(call run_stage,flow/views.tcl,views_abstract)
-
-$(views_sdc): $(VIEWS_DIR)/panpipe_acq_%.sdc: $(FLOW_RESULTS)/views.hash
-	VIEWS_MODE=$* $(call run_stage,flow/views.tcl,views_$*)
 
 $(VIEWS_DIR)/panpipe_acq_acquisition_%.lib: $(FLOW_RESULTS)/views.hash
 	VIEWS_MODE=acquisition VIEWS_CORNER=$* $(call run_stage,flow/views.tcl,views_acquisition_$*)

@@ -5,8 +5,7 @@ set mode [setting VIEWS_MODE ""]
 set corner [setting VIEWS_CORNER ""]
 set views $results/views
 file mkdir $views
-set rcx_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-set corner_rules {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
+set signoff_run [setting VIEWS_SIGNOFF build/signoff/panpipe_acq]
 
 if {$mode eq ""} {
     read_kit
@@ -19,25 +18,6 @@ if {$mode eq ""} {
     write_abstract_lef -bloat_factor 1 -edge_detail [expr {$supply_pin_length + 2.0}] $views/$design.lef
     puts "views: wrote $views/$design.lef"
 
-} elseif {$corner eq ""} {
-    read_kit_corners
-    read_db $results/eco.odb
-
-    # Extract the parasitics at the slow and fast corners
-    foreach {name rules} {ss max ff min} {
-        extract_parasitics -ext_model_file $rcx_rules.$rules.calibre
-        write_spef $views/${mode}_$name.spef
-        read_spef -corner $name $views/${mode}_$name.spef
-        file delete $views/${mode}_$name.spef
-    }
-
-    # Write the mode's constraints behind the clock tree
-    set ::clock_tree_built 1
-    read_sdc constraints/$mode.sdc
-    set_propagated_clock [all_clocks]
-    write_sdc $views/${design}_$mode.sdc
-    puts "views: wrote $views/${design}_$mode.sdc"
-
 } else {
     # Read the kit at this corner alone
     read_lef $tech_lef
@@ -47,8 +27,8 @@ if {$mode eq ""} {
     read_liberty $sram_lib
     read_db $results/eco.odb
 
-    # Extract the parasitics
-    extract_parasitics -ext_model_file $rcx_rules.[dict get $corner_rules $corner].calibre -for_timing
+    # Read sign-off's parasitics of the layout at this corner
+    read_spef $signoff_run/parasitics/$corner.spef
 
     # Read the mode without its port drivers
     # The model's arcs must start at the ports, where the top's own drivers will stand, and its tables

@@ -1,0 +1,64 @@
+# Hand-off of the repaired layout
+# LAYOUT comes from tools/tools.mk and the stage rules from flow/flow.mk. The folder sits beside the
+# results folder (build/handoff for build/flow), and its manifest names the sign-off report that
+# judged the layout.
+
+HANDOFF_DIR ?= $(dir $(patsubst %/,%,$(FLOW_RESULTS)))handoff
+HANDOFF_CHECK_DIR ?= $(dir $(patsubst %/,%,$(FLOW_RESULTS)))handoff_check
+HANDOFF_SIGNOFF_REPORT ?= $(VIEWS_SIGNOFF)/report.json
+HANDOFF_RUN ?=
+HANDOFF_INTERFACE ?= doc/interface.rst
+export HANDOFF_DIR
+
+handoff_modes := acquisition monitor shift
+handoff_corners := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+handoff_netlists := $(HANDOFF_DIR)/panpipe_acq.v $(HANDOFF_DIR)/panpipe_acq.pg.v
+handoff_spef := $(foreach corner,$(handoff_corners),$(HANDOFF_DIR)/panpipe_acq_$(corner).spef)
+handoff_sdc := $(foreach mode,$(handoff_modes),$(HANDOFF_DIR)/panpipe_acq_$(mode).sdc)
+handoff_models := $(foreach mode,acquisition monitor,$(foreach corner,$(handoff_corners),\
+    $(HANDOFF_DIR)/panpipe_acq_$(mode)_$(corner).lib))
+handoff_files := $(HANDOFF_DIR)/panpipe_acq.gds $(HANDOFF_DIR)/panpipe_acq.lef $(handoff_models) \
+    $(handoff_netlists) $(handoff_spef) $(handoff_sdc)
+
+handoff_inputs := flow/handoff.tcl $(FLOW_SETTINGS) $(FLOW_KIT) \
+    $(sort $(FLOW_CONSTRAINTS) $(foreach mode,$(handoff_modes),constraints/$(mode).sdc)) $(FLOW_RESULTS)/eco.odb
+$(FLOW_RESULTS)/handoff.hash: $(handoff_inputs)
+
+.PHONY: handoff handoff-check
+handoff: $(HANDOFF_DIR)/manifest.json
+
+# Copy the layout, the abstract and the timing models
+$(HANDOFF_DIR)/panpipe_acq.gds: $(FLOW_RESULTS)/eco.gds
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/panpipe_acq.lef: $(VIEWS_DIR)/panpipe_acq.lef
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(handoff_models): $(HANDOFF_DIR)/%.lib: $(VIEWS_DIR)/%.lib
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# Write the netlists and the constraints of each mode, each in a session of its own
+$(handoff_netlists) &: $(FLOW_RESULTS)/handoff.hash
+	HANDOFF_STEP=netlist $(call run_stage,flow/handoff.tcl,handoff_netlist)
+
+# Take the parasitics that sign-off extracted from this layout, which its figures rest on
+$(handoff_spef): $(HANDOFF_DIR)/panpipe_acq_%.spef: $(VIEWS_SIGNOFF)/parasitics/%.spef
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# The budgets' reference registers are chosen on the extracted layout
+$(handoff_sdc): $(HANDOFF_DIR)/panpipe_acq_%.sdc: $(FLOW_RESULTS)/handoff.hash $(handoff_spef)
+	HANDOFF_STEP=constraints HANDOFF_MODE=$* $(call run_stage,flow/handoff.tcl,handoff_$*)
+
+# List every file with its size and digest, the commit and the sign-off run of the layout
+$(HANDOFF_DIR)/manifest.json: $(handoff_files) flow/handoff_manifest.py $(FLOW_RESULTS)/eco.def
+	$(PYTHON_EXE) flow/handoff_manifest.py --folder $(HANDOFF_DIR) --layout $(FLOW_RESULTS)/eco.def \
+	    --signoff-report $(HANDOFF_SIGNOFF_REPORT) --run "$(HANDOFF_RUN)" $(notdir $(handoff_files))
+
+# The integrator's check of the hand-off views
+handoff-check: $(HANDOFF_DIR)/manifest.json
+	python3 tests/handoff/run.py --handoff $(HANDOFF_DIR) --interface $(HANDOFF_INTERFACE) \
+	    --work $(HANDOFF_CHECK_DIR) --layout-command "$(LAYOUT)"
