@@ -104,6 +104,12 @@ owncheck:
 	        --spef $(SIGNOFF_OUT)/parasitics/$$corner.spef --out build/owncheck/clock_report/clock_report_$$corner.rpt; \
 	done
 
+# The README's picture of the repaired layout
+.PHONY: layout-picture
+layout-picture: $(FLOW_RESULTS)/eco.def
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(FLOW_RESULTS)/eco.def FLOW_PICTURE=doc/layout.png \
+	    FLOW_PICTURE_RESOLUTION=4.8 $(PICTURE_TOOL) flow/picture.tcl
+
 # Placement picture by unit of the repaired layout
 UNITS_PICTURE_TITLE ?= Placement by unit, repaired layout
 

@@ -17,5 +17,5 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # Draw the whole die, fine enough that the cells are drawn
-save_image -resolution 2.6 $image
+save_image -resolution [setting FLOW_PICTURE_RESOLUTION 2.6] $image
 puts "picture: wrote $image"

@@ -1,0 +1,70 @@
+Clock tree
+==========
+
+``clk_core`` is one tree for both functional modes. It starts at the clock switch's root inverter, which takes ``clk_pll`` in acquisition and ``clk_ref`` in monitor, and it reaches 12,773 clock pins, the seven SRAMs' ``clk0`` pins among them. The specification limits its insertion from either pin to 3.5 ns, its skew to 0.6 ns, and the skew between ``clk_cfg`` and ``clk_core`` at the registers of the register crossing to 0.6 ns.
+
+Structure
+---------
+
+Each pin drives its leg gate in the switch through a trunk of two clock inverters, one at the pin and one halfway, over about 1.06 mm. The leg gates are four-drive clock gates, and their outputs meet in a NOR gate followed by the root inverter. The root net carries the two search units' clock gates, each placed at the middle of the registers that it clocks, and the root buffer of the ungated tree. The tree builder builds the trees below these three cells from clock inverters, with leaf clusters of up to 64 sinks. Each SRAM's ``clk0`` has a leaf of its own on the branch that clocks its address registers. The ``clk_cfg`` tree starts at its own pin and is delayed by clock buffers behind its test mux until it meets ``clk_core`` at the crossing registers.
+
+Results
+-------
+
+The figures are of the release layout (run 10), timed by the clock report with the sign-off run's parasitics of each corner. Insertion is derated as the constraints derate it and is given to the latest sink. Skew and crossing skew are without derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion from ``clk_pll`` (ns)
+     - Insertion from ``clk_ref`` (ns)
+     - Skew (ns)
+     - Crossing skew (ns)
+   * - ss_100C_1v60
+     - 3.032 to 3.340
+     - 3.051 to 3.359
+     - 0.294
+     - 0.204
+   * - tt_025C_1v80
+     - 1.660 to 1.894
+     - 1.667 to 1.901
+     - 0.223
+     - 0.151
+   * - ff_n40C_1v95
+     - 1.110 to 1.295
+     - 1.113 to 1.297
+     - 0.176
+     - 0.121
+   * - Limit
+     - 3.5
+     - 3.5
+     - 0.6
+     - 0.6
+
+The limits hold at the slow corner, where the block has 160 ps of insertion margin from ``clk_pll`` and 141 ps from ``clk_ref``. The skew is the same in both modes because the tree below the root inverter is shared.
+
+At ss the worst insertion splits as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Pin to leg gate (ns)
+     - Switch (ns)
+     - Root to latest sink (ns)
+   * - ``clk_pll``
+     - 0.527
+     - 0.691
+     - 2.123
+   * - ``clk_ref``
+     - 0.480
+     - 0.756
+     - 2.123
+
+The latest sinks are in the TMCC decoder and the class table at the west of the die, 1.3 mm from the switch. The switch takes 65 ps longer on the ``clk_ref`` leg than on the ``clk_pll`` leg.
+
+Reproducing the figures
+-----------------------
+
+``make signoff`` runs the clock report at each corner on the repaired layout with the sign-off run's parasitics, and writes ``build/owncheck/clock_report/``. The run records give the trials behind this structure (runs 06 and 09).
