@@ -51,7 +51,12 @@ EQUIVALENCE_DIR ?= build/equivalence
 equivalence: $(PLACED_NETLIST) $(SYNTH_NETLIST)
 	$(EQUIVALENCE) $(PLACED_NETLIST) build/synth/stages $(EQUIVALENCE_DIR)
 
-# The same for the netlist that the sign-off run writes from the repaired layout
+# Proof that the register port's notify flag stuck at 1 changes nothing at its ports
+.PHONY: equivalence-notify
+equivalence-notify:
+	python3 tests/equivalence_notify/run.py
+
+# Equivalence of the netlist that the sign-off run writes from the repaired layout and the RTL
 .PHONY: equivalence-final
 equivalence-final: $(SYNTH_NETLIST)
 	$(EQUIVALENCE) $(FINAL_NETLIST) build/synth/stages build/equivalence_final
@@ -81,7 +86,7 @@ placed-layout: $(PLACED_DEF) $(KIT_VIEWS)
 # Everything that CI runs; each step runs even where an earlier one failed, and any failure fails
 .PHONY: ci
 ci:
-	$(MAKE) -k bench mutants synth place check-floorplan placed-layout equivalence early
+	$(MAKE) -k bench mutants equivalence-notify synth place check-floorplan placed-layout equivalence early
 
 # The project's own checks: scan shift through every chain, no unknown output after reset, the
 # switchover test, equivalence with the RTL and the clock report at each corner, on the RTL and

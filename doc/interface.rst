@@ -149,7 +149,7 @@ Every output is driven by a register on ``clk_core``. Each group is held stable 
    * - ``dem_slow_request``
      - 1
      -
-     - The demodulator must present samples and bins at the standby rate. High from reset, from a request to switch to ``clk_ref``, and throughout monitor operation, until the core has run on ``clk_pll`` again for 16 cycles.
+     - The demodulator must present samples and bins at the standby rate. High from reset, from a request to switch to ``clk_ref``, and throughout monitor operation, until the core has run on ``clk_pll`` again for 18 cycles (the specification's section Clocks and modes gives the edge).
 
 Register port (``clk_cfg``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -56,7 +56,24 @@ Clocks and modes
      - ``clk_ref`` at 12 MHz
      - ``test_mode`` = 1; every register is clocked from ``clk_ref``. ``scan_en`` is left free, so that both shift and capture paths are timed
 
-The glitch-free switch follows the clock multiplexer with gating logic and one buffer described in the reference document on fine-grained DVFS (FPGA infrastructure for fine-grained DVFS analysis, section Frequency Scaling on FPGA). Each leg has a kit clock gate whose enable comes from a two-stage synchronizer on that leg's own clock. A leg is enabled only after the other leg's state reads off, and that state is sent from a falling-edge flop of the other leg, so that it changes only after that leg's last high phase has ended. The two gated clocks meet in one NOR gate, followed by one root inverter, which is the only source of the ``clk_core`` tree. The pair is the reference's OR gate and buffer in two inverting stages, which take 0.3 ns less at the slow corner. Before a switch starts, the clock gates of the two search units close, and they reopen 16 cycles after the new leg runs. The clocking page gives the switch cycle by cycle.
+The glitch-free switch follows the clock multiplexer with gating logic and one buffer described in the reference document on fine-grained DVFS (FPGA infrastructure for fine-grained DVFS analysis, section Frequency Scaling on FPGA). Each leg has a kit clock gate whose enable comes from a two-stage synchronizer on that leg's own clock. A leg is enabled only after the other leg's state reads off, and that state is sent from a falling-edge flop of the other leg, so that it changes only after that leg's last high phase has ended. The two gated clocks meet in one NOR gate, followed by one root inverter, which is the only source of the ``clk_core`` tree. The pair is the reference's OR gate and buffer in two inverting stages, which take 0.3 ns less at the slow corner. The clocking page gives the switch cycle by cycle.
+
+The clock gates of the two search units take their enable from a register of the switch controller on ``clk_core``. A gate still passes the edge on which that register changes, and the guard search's gate also needs ``guard_enable``. The acknowledge and the leg states reach the controller through two-stage synchronizers on ``clk_core``. The table gives the edges, counted on ``clk_core``, on which the enable changes at a switch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Switch
+     - Enable changes on
+     - Edges that reach the search units
+   * - to ``clk_ref``
+     - the first edge after the one that raises ``dem_slow_request`` on which the synchronized acknowledge already reads 1. If ``dem_slow_ack`` rises after the request, this is edge n + 2, where n is the first edge that samples ``dem_slow_ack`` high. The target turns to ``clk_ref`` two edges later.
+     - every edge up to and including the one on which the enable falls
+   * - to ``clk_pll``
+     - edge m + 18, where m is the first edge from the ``clk_pll`` leg. That edge is the first to sample the leg states as ``clk_pll`` on and ``clk_ref`` off, because the ``clk_pll`` leg's state rises at the falling edge before it. ``dem_slow_request`` falls on the same edge m + 18.
+     - every edge from m + 19 on
+
+Outside the core reset the enable stays low while ``clk_core`` runs from ``clk_ref``, so the search units get no edge between these two.
 
 In test mode the ``clk_ref`` leg is forced on and the ``clk_pll`` leg off, and three test clock muxes put ``clk_ref`` at the roots of the ``clk_dem`` tree, the ``clk_cfg`` tree and the few flops of the ``clk_pll`` leg.
 
@@ -201,7 +218,7 @@ The outline is a 1.25:1 rectangle less a square keep-out at its northeast corner
 
 The clock sets the floorplan. ``clk_pll`` enters near (2.1, 2.14) mm and ``clk_ref`` on the south edge, and ``clk_core`` may take at most 3.5 ns from either pin through the switch to any sink. A buffered clock wire costs about 0.4 to 0.55 ns per mm at ss, the switch about 0.6 ns, and the unit clock gates and leaf levels about 1.2 ns. With the switch near (1.6, 1.1) mm the path from ``clk_pll`` has 1.5 mm of trunk (0.7 ns), the switch (0.6 ns), at most 1.4 mm of tree to the farthest sink (0.65 ns) and 1.2 ns of gates and leaves, 3.15 ns in all, which leaves 0.35 ns. From ``clk_ref``, 1.1 mm below the switch, the total is about 2.95 ns. Every ``clk_core`` sink (flops, clock gates and the SRAMs' ``clk0`` pins) therefore lies within about 1.4 mm of the switch, and the west strip holds only ``clk_dem`` logic.
 
-The two search-unit clock gates clock three quarters of the ``clk_core`` sinks, so their branches set the insertion. In the layout each gate stands in the middle of its registers and hangs directly on the root net, and the ungated part of the tree keeps a root buffer of its own, which brings its branches close to the gated ones. Port 1 of each SRAM has its clock held low, so that only ``clk0`` joins the tree.
+The two search-unit clock gates clock three quarters of the ``clk_core`` sinks, so their branches set the insertion. In the layout each gate stands in the middle of its registers and hangs directly on the root net, and the ungated part of the tree keeps a root buffer of its own, which brings its branches close to the gated ones. Port 1 of each SRAM has its clock held low, so that only ``clk0`` joins the tree. Each pin reaches its leg gate through two clock inverters, one at the pin and one halfway, and the leg gates are four-drive cells, so that the gate sees a sharp edge. On the signed-off layout the worst insertion from ``clk_ref`` at ss splits into 0.48 ns from the pin to the leg gate, 0.76 ns through the switch and 2.12 ns from the root inverter to the latest sink, 3.36 ns in all. The clock tree page gives the figures at each corner.
 
 ::
 
@@ -217,12 +234,17 @@ The two search-unit clock gates clock three quarters of the ``clk_core`` sinks, 
    0.46    |           |  P0          | clk_ref axi_* scan_* | P1 |
    0.00    +-----------+--------------+---------------------+----+
 
+The picture shows the placed cells of the repaired layout coloured by unit. The samples and bins enter on the west edge through the FIFOs, the frequency search fills the middle between the bin store's north and south rows, and the guard search lies beside its history SRAMs in the east column. The TMCC decoder and the output registers sit beside the west pins, and the register port runs down to the AXI pins on the south edge.
+
+.. image:: units_placement.png
+   :alt: Placed cells coloured by unit beside the seven SRAMs
+
 No SRAM is turned, because its met4 supply stripes must cross the horizontal met5 straps. Each macro is placed so that its port-0 control corner (``clk0``, ``csb0``, ``web0``, ``addr0``) faces the logic cluster, with its address, data and capture registers at that corner. The bin store's four macros hold the north and south rows, H0 and H1 stand in the east column under the keep-out with their data pins facing each other, and C stands in the west strip with its control corner toward the cluster. Channels between macros and die edges are at least 40 um and carry only the tie-off and pin wiring, and soft blockages keep logic out of their mouths. The south row leaves a gap below the switch for ``clk_ref``, the register port and scan.
 
 Power grid
 ----------
 
-The grid is met1 rails, met4 vertical straps and met5 horizontal straps, with a macro grid joining each SRAM's vertical met4 supply stripes to met5. The block is fed over met5 pins on the west, south and east edges. Signals use met1 to met4 only. The static drop must stay within 3% of the supply on each rail, taking 5 mW per SRAM at 75 MHz on top of what its Liberty gives. Seven SRAMs at 5 mW and about 30 mW of logic draw about 36 mA at 1.8 V.
+The grid is met1 rails, met4 vertical straps and met5 horizontal straps, with a macro grid joining each SRAM's vertical met4 supply stripes to met5. The block is fed over met5 pins at both ends of each met5 strap, on the west and east edges, and along the lowest strap of each net near the south edge. Signals use met1 to met4 only. The static drop must stay within 3% of the supply on each rail, taking 5 mW per SRAM at 75 MHz on top of what its Liberty gives. Seven SRAMs at 5 mW and about 30 mW of logic draw about 36 mA at 1.8 V.
 
 Main sizes and margins
 ----------------------

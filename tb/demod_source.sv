@@ -42,6 +42,7 @@ module demod_source (
   int     tmcc_length;
   bit     tmcc_overlay;
   int     ack_delay_max;
+  bit     ack_manual;
 
   // state seen by the test
   int     sample_pointer;
@@ -74,6 +75,7 @@ module demod_source (
     tmcc_length = 0;
     tmcc_overlay = 0;
     ack_delay_max = 4;
+    ack_manual = 0;
     sample_pointer = 0;
     bin_pointer = 0;
     symbol_count = 0;
@@ -122,10 +124,12 @@ module demod_source (
   // Present words on the falling edge, half a cycle before the design takes them
   always @(negedge clk_dem) begin
 
-    // acknowledge the slow request
+    // acknowledge the slow request, unless the test drives the acknowledge itself
     request_sync = request_meta;
     request_meta = (slow_request === 1'b1);
-    if (request_sync != dem_slow_ack) begin
+    if (ack_manual) begin
+      ack_countdown = 0;
+    end else if (request_sync != dem_slow_ack) begin
       if (ack_countdown == 0) begin
         dem_slow_ack = request_sync;
         ack_countdown = $urandom_range(ack_delay_max, 0);

@@ -21,6 +21,7 @@ module panpipe_acq_tb;
   realtime ref_start;
   realtime dem_start;
   bit      pll_run;
+  bit      pll_parked;
   longint  pll_cycles;
 
   // resets and test inputs
@@ -227,6 +228,7 @@ module panpipe_acq_tb;
     clk_ref = 0;
     clk_dem = 0;
     pll_run = 1;
+    pll_parked = 0;
     pll_cycles = 0;
     core_rst_n = 0;
     dem_rst_n = 0;
@@ -282,7 +284,9 @@ module panpipe_acq_tb;
     #(pll_start);
     forever begin
       if (!pll_run && !clk_cfg) begin
+        pll_parked = 1;
         wait (pll_run);
+        pll_parked = 0;
       end
       clk_pll = 1;
       clk_cfg = !clk_cfg;
@@ -711,7 +715,8 @@ module panpipe_acq_tb;
   // Run a frequency search started between symbols, so that its passes see the same base symbols
   // as the model's, and compare its result with the model's
   task automatic frequency_search(input int symbols_limit, input logic [11:0] settings, input logic [7:0] expected_ifo,
-                                  input logic [31:0] expected_metric, input bit metric_known);
+                                  input logic [31:0] expected_metric, input bit metric_known,
+                                  input realtime stream_start = 0);
     logic [31:0] status;
     logic [31:0] metric;
     int          symbol;
@@ -719,7 +724,7 @@ module panpipe_acq_tb;
     wait (u_source.bins_paused);
     u_source.base_origin = u_source.symbol_count;
     reg_write(ADDR_SEARCH, {15'h0, 1'b1, 4'h0, settings});
-    u_source.pause_request = 0;
+    release_source(stream_start);
     symbol = u_source.symbol_count;
     forever begin
       reg_read(ADDR_STATUS, status);
@@ -859,6 +864,149 @@ module panpipe_acq_tb;
     u_source.sample_enable = 1;
   endtask
 
+  // Search-unit freeze
+
+  // Restart clk_pll at a fixed phase to clk_dem, so that a search started afterwards runs exactly
+  // as another started the same way. Give the edge count of the restart edge and the time at
+  // which the source must present the first bin.
+  task automatic restart_pll(output longint restart_edge, output realtime stream_start);
+    longint dem_ps;
+    longint pll_ps;
+    longint now_ps;
+    longint start_ps;
+    longint first_negedge_ps;
+
+    // stop clk_pll and clk_cfg in monitor
+    switch_to_ref();
+    pll_run = 0;
+    wait (pll_parked);
+
+    // restart 400 clk_pll cycles and 5 ns before the first bin, which comes on a clk_dem falling
+    // edge at least 1 us after the restart
+    dem_ps = longint'($rtoi(DEM_PERIOD_NS * 1000.0 + 0.5));
+    pll_ps = longint'($rtoi((pll_high + pll_low) * 1000.0 + 0.5));
+    now_ps = longint'($rtoi($realtime * 1000.0 + 0.5));
+    first_negedge_ps = longint'($rtoi(dem_start * 1000.0 + 0.5)) + dem_ps / 2;
+    start_ps = first_negedge_ps + ((now_ps + 400 * pll_ps + 1_000_000 - first_negedge_ps) / dem_ps + 1) * dem_ps;
+    stream_start = real'(start_ps) / 1000.0;
+    #(stream_start - real'(400 * pll_ps + 5000) / 1000.0 - $realtime);
+    pll_run = 1;
+    @(posedge clk_pll);
+    restart_edge = pll_cycles;
+    switch_to_pll();
+    wait_slow_release(400);
+  endtask
+
+  // Let the paused source go, at once or so that its first bin comes at the given time
+  task automatic release_source(input realtime stream_start);
+    if (stream_start > 0) begin
+      check($realtime < stream_start - DEM_PERIOD_NS, "a timed search cannot start in time");
+      #(stream_start - DEM_PERIOD_NS / 2.0 - $realtime);
+    end
+    u_source.pause_request = 0;
+    if (stream_start > 0) begin
+      wait (dem_bin_valid === 1'b1);
+      check($realtime > stream_start - 0.0005 && $realtime < stream_start + 0.0005,
+            $sformatf("timed search's first bin at %t, not at %t", $realtime, stream_start));
+    end
+  endtask
+
+  // Wait for dem_estimate_update to toggle, sampled 1 ns after each clk_pll edge, and give that edge
+  task automatic wait_update_edge(input logic update_value, input int limit, output longint update_edge);
+    update_edge = -1;
+    for (int cycle = 0; cycle < limit; cycle++) begin
+      @(posedge clk_pll);
+      #1.0;
+      if (dem_estimate_update !== update_value) begin
+        update_edge = pll_cycles;
+        return;
+      end
+    end
+    fail($sformatf("no search result within %0d clk_pll cycles", limit));
+  endtask
+
+  // Freeze a search in its candidate scan, which needs no further input. It repeats the first
+  // search of the modes run, which took plain_edges from its clk_pll restart to its result, from
+  // a restart at the same phase to clk_dem, so it runs exactly as that one did until the freeze.
+  // The search units get clk_core edges up to the third one that samples dem_slow_ack high, and
+  // again from the edge after the one on which dem_slow_request falls, so the result must come
+  // late by exactly the edges that the freeze took.
+  task automatic freeze_timing(input logic [11:0] settings, input longint plain_edges, input logic [7:0] expected_ifo,
+                               input logic [31:0] expected_metric);
+    logic        update_value;
+    longint      restart_edge;
+    realtime     stream_start;
+    longint      ack_edge;
+    longint      open_edge;
+    longint      done_edge;
+    logic [31:0] metric;
+
+    $display("%t search-unit freeze in a candidate scan, %0d edges after a clk_pll restart", $realtime, plain_edges - 21);
+    control_value = 32'h0;
+    reg_write(ADDR_CONTROL, control_value);
+    restart_pll(restart_edge, stream_start);
+    update_value = dem_estimate_update;
+
+    // start the search, send its two symbols and ask for clk_ref in the second, holding back the
+    // acknowledge
+    u_source.pause_request = 1;
+    u_source.bin_enable = 1;
+    wait (u_source.bins_paused);
+    u_source.base_origin = u_source.symbol_count;
+    reg_write(ADDR_SEARCH, {15'h0, 1'b1, 4'h0, settings});
+    release_source(stream_start);
+    wait (u_source.symbol_count > u_source.base_origin);
+    u_source.pause_request = 1;
+    u_source.ack_manual = 1;
+    wait (u_source.bin_pointer >= u_source.fft_size / 2);
+    reg_write(ADDR_CLOCK_SELECT, 32'h0);
+    for (int cycle = 0; cycle < 64 && dem_slow_request !== 1'b1; cycle++) begin
+      wait_cfg(1);
+    end
+    check(dem_slow_request === 1'b1 && u_source.bins_paused == 0, "dem_slow_request not high before the pass's last bin");
+    wait (u_source.bins_paused);
+
+    // raise dem_slow_ack 1 ns after the edge 24 edges before the result is due
+    while (pll_cycles < restart_edge + plain_edges - 24) begin
+      @(posedge clk_pll);
+    end
+    #1.0;
+    check(dem_estimate_update === update_value, "search result came before the freeze");
+    ack_edge = pll_cycles;
+    u_source.dem_slow_ack = 1;
+    poll(ADDR_CLOCK_STATUS, 32'h3, 32'h0, 500, "CLOCK_STATUS off clk_pll");
+    u_source.ack_manual = 0;
+    check(dem_estimate_update === update_value, "search result came while frozen");
+    wait_ref(20);
+
+    // switch back, noting the edge on which dem_slow_request falls
+    fork
+      switch_to_pll();
+      begin
+        open_edge = -1;
+        for (int cycle = 0; cycle < 4000 && open_edge < 0; cycle++) begin
+          @(posedge clk_pll);
+          #1.0;
+          if (dem_slow_request === 1'b0) begin
+            open_edge = pll_cycles;
+          end
+        end
+        check(open_edge >= 0, "dem_slow_request stayed high after the switch to clk_pll");
+        wait_update_edge(update_value, 4000, done_edge);
+      end
+    join
+    $display("%t search with a freeze: %0d edges left at the freeze, result %0d edges after dem_slow_request fell",
+             $realtime, restart_edge + plain_edges - (ack_edge + 3), done_edge - open_edge);
+    check(done_edge - open_edge == restart_edge + plain_edges - (ack_edge + 3),
+          $sformatf("search result %0d edges after dem_slow_request fell, expected %0d", done_edge - open_edge,
+                    restart_edge + plain_edges - (ack_edge + 3)));
+    reg_read(ADDR_METRIC, metric);
+    check(metric == expected_metric && dem_ifo == expected_ifo,
+          $sformatf("search across a freeze gave ifo %0d metric %0d, without a freeze %0d and %0d", $signed(dem_ifo),
+                    metric, $signed(expected_ifo), expected_metric));
+    wait_slow_release(400);
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -939,6 +1087,13 @@ module panpipe_acq_tb;
     logic [31:0] value;
     int          ignored;
     int          first;
+    logic [11:0] first_settings;
+    logic [7:0]  first_ifo;
+    logic [31:0] first_metric;
+    longint      restart_edge;
+    realtime     stream_start;
+    logic        update_value;
+    longint      done_edge;
 
     // search once before any estimate, with the TMCC carriers as pilots
     load_case(names[0], 0);
@@ -947,10 +1102,21 @@ module panpipe_acq_tb;
     control_value = {28'h0, expect_words[EXPECT_MODE][1:0], 2'b00};
     reg_write(ADDR_CONTROL, control_value);
     load_class(int'(expect_words[EXPECT_MODE]), int'($signed(expect_words[EXPECT_IFO][7:0])));
+
+    // time it from a clk_pll restart, for the freeze at the end of the run
+    first_settings = expect_words[EXPECT_FLAGS][CASE_FIRST_SETTINGS +: 12];
+    first_ifo = expect_words[EXPECT_IFO][7:0];
+    first_metric = expect_words[EXPECT_METRIC];
+    check(expect_words[EXPECT_METRIC_KNOWN][0], "the first search's metric is not known for the freeze");
+    restart_pll(restart_edge, stream_start);
+    u_source.pause_request = 1;
     resume_streams(0);
     ignored = u_check.ignored_toggles;
-    frequency_search(12, expect_words[EXPECT_FLAGS][CASE_FIRST_SETTINGS +: 12], expect_words[EXPECT_IFO][7:0],
-                     expect_words[EXPECT_METRIC], expect_words[EXPECT_METRIC_KNOWN][0]);
+    update_value = dem_estimate_update;
+    fork
+      frequency_search(12, first_settings, first_ifo, first_metric, 1'b1, stream_start);
+      wait_update_edge(update_value, 20000, done_edge);
+    join
     check(u_check.ignored_toggles == ignored + 1,
           $sformatf("%0d toggles with valid at 0 for a search result without an estimate", u_check.ignored_toggles - ignored));
     check(dem_estimate_valid === 1'b0, "dem_estimate_valid set by a search result without an estimate");
@@ -984,6 +1150,7 @@ module panpipe_acq_tb;
     check(dem_estimate_valid === 1'b1, "estimate lost with guard_enable low");
     pause_streams();
     intake_check("modes", 0, 1);
+    freeze_timing(first_settings, done_edge - restart_edge, first_ifo, first_metric);
   endtask
 
   // Reset values and access types of every register

@@ -132,7 +132,7 @@ A write to ``CLOCK_SELECT`` while a switch is in progress is stored. The request
 Search-unit clock gates
 -----------------------
 
-The guard search and the frequency search run on gated copies of ``clk_core`` from ``u_guard_clock_gate`` and ``u_frequency_clock_gate`` (``clock_gate``, ``sky130_fd_sc_hd__sdlclkp_4``). Both gates are open during the core reset, so that the units clear, and both are closed from step 5 of a switch to ``clk_ref`` until 16 cycles after ``clk_pll`` runs again. When open, the guard gate also follows ``CONTROL.guard_enable`` and stays open three cycles after it falls, so that the guard search sees its clear. A strobe from a gated unit is taken only in the cycle after a gated edge, because it stays high while the gate is shut.
+The guard search and the frequency search run on gated copies of ``clk_core`` from ``u_guard_clock_gate`` and ``u_frequency_clock_gate`` (``clock_gate``, ``sky130_fd_sc_hd__sdlclkp_4``). Both gates are open during the core reset, so that the units clear, and both are closed from step 5 of a switch to ``clk_ref`` until 18 cycles after ``clk_pll`` runs again. When open, the guard gate also follows ``CONTROL.guard_enable`` and stays open three cycles after it falls, so that the guard search sees its clear. A strobe from a gated unit is taken only in the cycle after a gated edge, because it stays high while the gate is shut.
 
 The sample FIFO is read on the ungated ``clk_core`` in every mode. One sample is taken and counted in every second cycle at most, and it reaches the guard search only in cycles in which that unit's clock runs, so samples are discarded while the unit is frozen. The top also remembers whether the guard search's last gated edge took a sample and holds back a sample at the next gated edge if it did, so that the unit sees an edge without a sample between two samples across a freeze too.
 
