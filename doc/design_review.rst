@@ -70,8 +70,8 @@ The plan was reviewed against the requirements before any design work, by reads 
    * - R12
      - With the switch at the sink centroid and sinks at the west edge, ``clk_core`` insertion from ``clk_pll`` reached about 4.9 ns.
      - serious
-     - The switch near (1.6, 1.1) mm, ``clk_ref`` below it, every ``clk_core`` sink within about 1.4 mm of it, and no ``clk_core`` sink in the west strip. Then, after run 04, the legs merged in a NOR gate and an inverter, the search-unit clock gates in the middle of their registers on the root net, and the SRAMs' port-1 clocks held low.
-     - Trial clock tree at ss after the first placement, and the clock report on the routed layout: missed in run 04 (4.00 to 4.55 ns from ``clk_pll``), met in run 07 (3.05 to 3.37 ns from ``clk_pll``, 3.14 to 3.46 ns from ``clk_ref``) after the changes of run 06.
+     - The switch near (1.6, 1.1) mm, ``clk_ref`` below it, every ``clk_core`` sink within about 1.4 mm of it, and no ``clk_core`` sink in the west strip. Then, after run 04, the legs merged in a NOR gate and an inverter, the search-unit clock gates in the middle of their registers on the root net, and the SRAMs' port-1 clocks held low. After run 08, four-drive leg gates, each driven by two clock inverters along its trunk.
+     - Trial clock tree at ss after the first placement, and the clock report on the routed layout: missed in run 04 (4.00 to 4.55 ns from ``clk_pll``), met in run 07 (3.05 to 3.37 ns from ``clk_pll``, 3.14 to 3.46 ns from ``clk_ref``) after the changes of run 06, and in run 10 (3.34 ns from ``clk_pll``, 3.36 ns from ``clk_ref``) after the leg trunks of run 09.
    * - R13
      - A south-edge macro stood below the switch, so ``clk_ref`` moved east and added about 0.15 ns.
      - minor

@@ -33,7 +33,7 @@ The block is a 2,683.64 x 2,146.08 um rectangle whose northeast corner, 0.537 mm
 Power
 -----
 
-The block's grid is met1 rails, met4 straps at a pitch of 27.14 um and horizontal met5 straps 1.6 um wide at a pitch of 27.2 um, starting 13.6 um above the die's south edge and alternating ``VDD`` and ``VSS``. The supply pins are the ends of the met5 straps at the west and east edges, and each net also has a pin along its lowest met5 strap. Join the block from your own grid on met5 at both edges, or with vias from a layer above onto the straps. The static drop inside the block, fed at all its met5 pins, is 0.39% of the supply (run 10), 13% of the 3% that the specification allows, so your grid may use the rest up to its pins.
+The block's grid is met1 rails, met4 straps at a pitch of 27.14 um and horizontal met5 straps 1.6 um wide at a pitch of 27.2 um for each net, ``VSS`` and ``VDD`` alternating 13.6 um apart, with the lowest ``VSS`` strap centred 19.04 um above the die's south edge. The supply pins are the ends of the met5 straps at the west and east edges, and each net also has a pin along its lowest met5 strap. Join the block from your own grid on met5 at both edges, or with vias from a layer above onto the straps. The static drop inside the block, fed at all its met5 pins, is 0.38% of the supply (6.92 mV, run 10), 13% of the 3% that the specification allows, so your grid may use the rest up to its pins.
 
 Clocks at the pins
 ------------------

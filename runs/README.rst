@@ -87,3 +87,21 @@ Each row is one layout or synthesis run that decided something; its record is th
      - none
      - 0
      - 47.7%, 35,840 cells at synthesis
+   * - 09 clock insertion margin
+     - fd40408 to f73c92b
+     - routing and repair, each trial
+     - +0.84 (flow's check)
+     - 0
+     - +0.12 (flow's check)
+     - none
+     - not run
+     - 35,840 cells at synthesis
+   * - 10 release 1.0
+     - 2300b05
+     - GDS, repair, sign-off and hand-off (SIGNOFF PASS)
+     - +0.942
+     - 0
+     - +0.106 at ff; worst of all modes +0.102 (shift, ff)
+     - none
+     - 0
+     - 47.7%, 35,840 cells at synthesis
