@@ -105,3 +105,12 @@ Each row is one layout or synthesis run that decided something; its record is th
      - none
      - 0
      - 47.7%, 35,840 cells at synthesis
+   * - 11 release bars
+     - ee96e4c (``v1.0``)
+     - GDS, repair, sign-off with the release bars and hand-off (SIGNOFF PASS)
+     - +0.942
+     - 0
+     - +0.106 at ff; worst of all modes +0.102 (shift, ff)
+     - none
+     - 0
+     - 47.7%, 35,840 cells at synthesis

@@ -4,7 +4,7 @@ Panpipe-ACQ is the ISDB-T mode and TMCC acquisition engine of a terrestrial TV r
 
 ![Layout of run 10, routed and repaired](doc/layout.png)
 
-This is **release 1.0**, tagged `v1.0`. `make signoff` from a clean checkout of commit 2300b05 (run 10) ends in SIGNOFF PASS, with acquisition, monitor and shift timed at ss, tt and ff, and the project's own checks and the hand-off check pass on the same layout. The release commit differs from 2300b05 only in the records, this README and the documents, and the sign-off with the release bars (`SIGNOFF_ARGS=--release`) runs on a clean checkout of the release commit itself (run 11). Nothing stands in the pending list. The hand-off views are built by `make handoff`, and the integration notes (`doc/integration.rst`) and the clock tree page (`doc/clock_tree.rst`) tell how to use them.
+This is **release 1.0**, commit ee96e4c, tagged `v1.0`. `make signoff` from a clean checkout of commit 2300b05 (run 10) ends in SIGNOFF PASS, with acquisition, monitor and shift timed at ss, tt and ff, and the project's own checks and the hand-off check pass on the same layout. The release commit differs from 2300b05 only in the records, this README and the documents, and `make signoff SIGNOFF_ARGS=--release` from a clean checkout of it (run 11) ends in SIGNOFF PASS with the release bars, on the same layout byte for byte. Later commits change only the records and the documents. Nothing stands in the pending list. The hand-off views are built by `make handoff`, and the integration notes (`doc/integration.rst`) and the clock tree page (`doc/clock_tree.rst`) tell how to use them.
 
 ## Targets and results
 
