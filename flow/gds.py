@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import sys
 from pathlib import Path
 
@@ -14,6 +15,7 @@ SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 METAL_LAYERS = (68, 69, 70, 71, 72)
 PIN_DATATYPE = 16
 DRAWING_DATATYPE = 20
+OUTLINE_LAYER = (235, 4)
 
 
 def fail(message):
@@ -49,6 +51,11 @@ def main():
     options = technology.load_layout_options
     options.lefdef_config.lef_files = [str(Path(p).resolve()) for p in (args.tech_lef, args.cell_lef, args.sram_lef)]
     options.lefdef_config.read_lef_with_def = False
+
+    # Leave the DEF's blockages out of the GDS
+    # They are no mask layers, and the keep-out must stay empty for the part of the chip placed there.
+    options.lefdef_config.produce_blockages = False
+    options.lefdef_config.produce_placement_blockages = False
     layout = db.Layout()
     layout.dbu = 0.001
     print(f"gds: reading {args.def_file}", flush=True)
@@ -83,6 +90,26 @@ def main():
     if copied == 0:
         fail("no pin shapes found on datatype 16")
     print(f"gds: {copied} pin shapes copied to datatype {DRAWING_DATATYPE}", flush=True)
+
+    # Draw the outline as the die less the keep-out, the one hard placement blockage of the DEF
+    keepouts = re.findall(r"^\s*- PLACEMENT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
+                          Path(args.def_file).read_text(), re.MULTILINE)
+    if len(keepouts) != 1:
+        fail(f"expected one hard placement blockage for the keep-out, found {len(keepouts)}")
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", Path(args.def_file).read_text(), re.MULTILINE)
+    if units is None:
+        fail("no UNITS DISTANCE MICRONS in the DEF")
+    scale = 1.0 / (int(units.group(1)) * layout.dbu)
+    keepout = db.Box(*[round(int(value) * scale) for value in keepouts[0]])
+    outline_layer = layout.find_layer(*OUTLINE_LAYER)
+    if outline_layer is None or top.shapes(outline_layer).is_empty():
+        fail(f"no die outline on {OUTLINE_LAYER[0]}/{OUTLINE_LAYER[1]}")
+    outline = db.Region(top.shapes(outline_layer))
+    if outline.count() != 1 or not outline.bbox().contains(keepout.p2):
+        fail("the die outline is not one box that holds the keep-out's corner")
+    top.shapes(outline_layer).clear()
+    top.shapes(outline_layer).insert(outline - db.Region(keepout))
+    print(f"gds: outline drawn less the keep-out {keepout.to_dtype(layout.dbu)}", flush=True)
 
     # Keep only the top cell's tree and write it
     for cell in list(layout.each_cell()):

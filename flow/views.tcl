@@ -14,9 +14,53 @@ if {$mode eq ""} {
     # Write the abstract
     # Shapes are kept apart (bloat factor 1 in place of 10) in a band along the edge a little deeper
     # than the supply pins, so that the met5 straps that end in those pins, and the gaps between
-    # them, can be seen. Beyond the band every layer is closed, the keep-out included.
-    write_abstract_lef -bloat_factor 1 -edge_detail [expr {$supply_pin_length + 2.0}] $views/$design.lef
-    puts "views: wrote $views/$design.lef"
+    # them, can be seen. Beyond the band every layer is closed, the keep-out too, so the keep-out
+    # is cut out of every blockage below.
+    set closed $views/$design.closed.lef
+    write_abstract_lef -bloat_factor 1 -edge_detail [expr {$supply_pin_length + 2.0}] $closed
+
+    # Open the keep-out on every layer
+    # The kit's technology LEF has no overlap layer, so the macro stays a rectangle of the die's size
+    # and the notch is the part of it that no blockage or pin covers.
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    lassign [lmap value [keepout_box $block] {expr {double($value) / $dbu}}] notch_x notch_y die_x die_y
+    set in [open $closed]
+    set out [open $views/$design.lef w]
+    set in_obs 0
+    set cut 0
+    foreach line [split [string trimright [read $in] \n] \n] {
+        set words [string map {; ""} [string trim $line]]
+        if {[lindex $words 0] eq "OBS"} {
+            set in_obs 1
+        } elseif {$in_obs && [lindex $words 0] eq "END"} {
+            set in_obs 0
+        }
+        if {!$in_obs || [lindex $words 0] ne "RECT"} {
+            if {$in_obs && [lindex $words 0] eq "POLYGON"} {
+                error "views: the abstract has a blockage polygon, which the keep-out cut can't read"
+            }
+            puts $out $line
+            continue
+        }
+        lassign [lrange $words end-3 end] x1 y1 x2 y2
+        if {$x2 <= $notch_x || $y2 <= $notch_y} {
+            puts $out $line
+            continue
+        }
+        incr cut
+        set indent [string range $line 0 [expr {[string first RECT $line] - 1}]]
+        if {$x1 < $notch_x} {
+            puts $out "${indent}RECT $x1 $y1 $notch_x $y2 ;"
+        }
+        if {$y1 < $notch_y} {
+            puts $out "${indent}RECT [expr {max($x1, $notch_x)}] $y1 $x2 $notch_y ;"
+        }
+    }
+    close $in
+    close $out
+    file delete $closed
+    puts "views: wrote $views/$design.lef, $cut blockages cut at the keep-out ($notch_x $notch_y to $die_x $die_y um)"
 
 } else {
     # Read the kit at this corner alone

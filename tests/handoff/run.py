@@ -22,6 +22,9 @@ MODES = ("acquisition", "monitor")
 CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
 GDS_METALS = {68: "met1", 69: "met2", 70: "met3", 71: "met4", 72: "met5"}
 GDS_PIN, GDS_LABEL, GDS_BOUNDARY = 16, 5, (235, 4)
+KEEPOUT_FRACTION, SITE_WIDTH = 0.2, 0.46
+# The cells' nwell reaches this far past their outline, so the row-end cells' wells enter the keep-out
+NWELL, WELL_OVERHANG_UM = (64, 20), 0.19
 EDGES = ("north", "south", "east", "west")
 EXCEPTIONS = ("set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay", "set_case_analysis",
               "set_disable_timing", "set_clock_groups", "create_generated_clock")
@@ -163,6 +166,8 @@ def read_lef(path):
                 blockages.append((layer, box))
             elif pin is not None:
                 pin["shapes"].append((layer, box))
+        elif words[0] == "POLYGON":
+            blockages.append((layer, None))
         elif words[0] == "END" and len(words) > 1 and pin is not None and words[1] in pins:
             pin = None
         elif words[0] == "END" and in_obs and len(words) == 1:
@@ -281,20 +286,71 @@ def check_pins(handoff, interface):
         item(f"edges and layers of the {label}", not wrong,
              f"{len(rows_of) - len(wrong)} of {len(rows_of)} as on the page" + (f", such as {wrong[:3]}" if wrong else ""))
 
-    # Close the keep-out in the abstract on every metal
-    side = round(0.2 * width / 0.46) * 0.46
-    keepout = db.Region(db.Box(round((width - side + 0.5) * 1000), round((height - side + 0.5) * 1000),
-                               round(width * 1000), round(height * 1000)))
-    open_layers = []
-    for layer in GDS_METALS.values():
-        blocked = db.Region()
-        for blockage_layer, box in blockages:
-            if blockage_layer == layer:
-                blocked.insert(db.Box(*[round(value * 1000) for value in box]))
-        if not (keepout - blocked).is_empty():
-            open_layers.append(layer)
-    item("keep-out closed in the abstract", not open_layers,
-         f"{side:.2f} um square at the northeast corner, open on {open_layers or 'no layer'}")
+    # Open the keep-out on every layer of the abstract and the layout
+    check_keepout(handoff, width, height, lef_pins, blockages)
+
+
+def keepout_box(width, height):
+    """Return the keep-out square at the northeast corner, a fifth of the width on whole sites, in nm."""
+    side = round(KEEPOUT_FRACTION * width / SITE_WIDTH) * SITE_WIDTH
+    return db.Box(round((width - side) * 1000), round((height - side) * 1000), round(width * 1000),
+                  round(height * 1000))
+
+
+def check_keepout(handoff, width, height, lef_pins, blockages):
+    keepout = keepout_box(width, height)
+    inside = db.Region(keepout)
+    print(f"handoff check: keep-out {keepout.to_dtype(0.001)} um", flush=True)
+
+    # Find blockages and pin shapes of the abstract that reach into the keep-out
+    unread = [layer for layer, box in blockages if box is None]
+    item("abstract blockages read", not unread, f"{len(unread)} polygons on {sorted(set(unread))[:4]}" if unread else
+         f"{len(blockages)} rectangles")
+    reaching = {}
+    shapes = list(blockages) + [(layer, box) for pin in lef_pins.values() for layer, box in pin["shapes"]]
+    for layer, box in shapes:
+        if box is None:
+            continue
+        overlap = db.Region(db.Box(*[round(value * 1000) for value in box])) & inside
+        if not overlap.is_empty():
+            reaching[layer] = reaching.get(layer, 0) + 1
+    item("keep-out open in the abstract", not reaching,
+         f"shapes inside on {reaching}" if reaching else f"no blockage or pin on any of {len(set(l for l, _ in shapes))} layers")
+
+    # Find every shape of the layout in the keep-out, the cells' own included
+    layout = db.Layout()
+    layout.read(str(handoff / f"{TOP}.gds"))
+    top = layout.cell(TOP)
+    scale = 0.001 / layout.dbu
+    inside = db.Region(db.Box(*[round(value * scale) for value in (keepout.left, keepout.bottom, keepout.right,
+                                                                        keepout.top)]))
+    allowance = db.Region(db.Box(inside.bbox().left, inside.bbox().bottom,
+                                 inside.bbox().left + round(WELL_OVERHANG_UM * 1000 * scale), inside.bbox().top))
+    found, allowed = {}, {}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        overlap = db.Region(top.begin_shapes_rec(index)) & inside
+        if overlap.is_empty():
+            continue
+        name = f"{info.layer}/{info.datatype}"
+        if (info.layer, info.datatype) == NWELL and (overlap - allowance).is_empty():
+            allowed[name] = overlap.count()
+        else:
+            found[name] = overlap.bbox().to_dtype(layout.dbu)
+    item("keep-out open in the layout", top is not None and not found,
+         f"shapes inside on {', '.join(f'{name} at {box}' for name, box in found.items())}" if found else
+         f"no shape on any of {len(layout.layer_indexes())} layers")
+    if allowed:
+        print(f"handoff check: note: nwell of the row-end cells reaches {WELL_OVERHANG_UM} um into the keep-out's west "
+              f"edge ({sum(allowed.values())} shapes), the cells' own overhang past their outline", flush=True)
+
+    # Compare the layout's outline with the die less the keep-out
+    boundary = layout.find_layer(*GDS_BOUNDARY)
+    outline = db.Region(top.shapes(boundary)) if boundary is not None else db.Region()
+    expected = db.Region(outline.bbox()) - inside
+    item("outline of the layout is the die less the keep-out", not outline.is_empty()
+         and (outline ^ expected).is_empty(), f"{outline.count()} shapes on {GDS_BOUNDARY[0]}/{GDS_BOUNDARY[1]}, "
+         f"{outline.area() * layout.dbu ** 2 / 1e6:.4f} mm2")
 
 
 # Constraints
