@@ -138,7 +138,7 @@ FINAL_LAYOUT ?= $(FLOW_RESULTS)/eco.def $(FLOW_RESULTS)/eco.gds
 # The sub-make keeps the sign-off command off the line that calls it, so that make -n only prints it
 .PHONY: signoff signoff-run
 signoff: $(SYNTH_NETLIST) $(FINAL_LAYOUT) $(KIT_VIEWS)
-	$(MAKE) -k -j1 signoff-run owncheck handoff-check
+	$(MAKE) -k -j1 signoff-run owncheck handoff-check test-top
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=

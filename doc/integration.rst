@@ -28,7 +28,32 @@ The demodulator has no back-pressure. Keep to one bin in each ``clk_dem`` cycle 
 Placement and pins
 ------------------
 
-The block is a 2,683.64 x 2,146.08 um rectangle whose northeast corner, 0.537 mm on a side, is a keep-out for the receiver PLL and its loop filter. The keep-out holds no cell, wire or grid of the block, but the abstract closes it with blockages on met1 to met5 because it lies inside the block's outline, so you must place the PLL there as an overlap that your flow allows, or leave the corner empty. The pin placement table of the interface page gives the edge and layer of every pin. In short, ``clk_pll`` and ``clk_cfg`` enter on the north edge beside the keep-out, the demodulator port and ``clk_dem`` are on the west edge, and ``clk_ref``, ``core_rst_n``, the register port and the test port are on the south edge. Signals use met1 to met4 inside the block, so met5 is free above it except for the block's own straps.
+The block is a 2,683.64 x 2,146.08 um rectangle less a keep-out square at its northeast corner, 536.82 um on a side, for the receiver PLL and its loop filter. The keep-out holds no blockage or pin of the abstract on any layer, and no shape of the GDS, whose outline on the boundary layer (235/4) is the L that remains. The kit's technology LEF defines no overlap layer, so the abstract can't describe the L, and the layout tool reads the block as its full rectangle. Global and detailed routing and the power grid follow the abstract's shapes, so they reach a macro in the keep-out. The placement check (``check_placement``) compares macros by their rectangles and reports the PLL as overlapping the block.
+
+To place the PLL, put it in the keep-out with a FIRM status after the block, and run the placement check with the PLL's master taken as a cover macro for the length of the check (``$master setType COVER``, then ``BLOCK`` again). Check its place against the abstract's shapes instead, as the routed test top does. The block leaves the following clearance inside its own outline at the notch's edges, so keep every shape of the PLL at least 1.5 um inside the keep-out (the nwell spacing of 1.27 um plus the overhang), or more where its own rules ask.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers of the block
+     - West edge of the keep-out
+     - South edge of the keep-out
+   * - nwell of the row-end cells
+     - reaches 0.19 um into the keep-out
+     - 0.33 um
+   * - other cell layers and the met1 rails
+     - 0 um (the rows end at the edge)
+     - 1.5 um or more
+   * - met2 to met4
+     - 10.0 um
+     - 1.5 um
+   * - met5 straps
+     - 10.0 um
+     - 11.8 um
+
+The PLL's own routing may use met1 to met5 inside the keep-out. Outside it, leave the block's area to the block, which uses met1 to met4 for signals and met5 for its straps, and take the PLL's wires out through the keep-out's north and east sides, which are die edges of the block. ``clk_pll`` and ``clk_cfg`` enter on the north edge just west of the keep-out, so their drivers can stand north of the block beside the PLL's output.
+
+The pin placement table of the interface page gives the edge and layer of every pin. In short, ``clk_pll`` and ``clk_cfg`` enter on the north edge beside the keep-out, the demodulator port and ``clk_dem`` are on the west edge, and ``clk_ref``, ``core_rst_n``, the register port and the test port are on the south edge.
 
 Power
 -----
@@ -61,6 +86,38 @@ The clock tree page gives the insertion delay of ``clk_core`` from ``clk_pll`` a
 
 Every port is timed against its clock's arrival at the register nearest the mean arrival of the block's tree, so a top tree that reaches the pin early by that insertion delay sees the budgets as the constraints give them. The demodulator's inputs hold by 0.106 ns at ff with a minimum input delay of 0 ns (``dem_bin_index[9]``, run 10), so their data may change up to 0.106 ns earlier than that budget assumes. Every output is driven by a register of the block.
 
+Clock and port budgets of the top
+---------------------------------
+
+The register crossing between ``clk_cfg`` and ``clk_core`` is timed as synchronous, so your tree must bring the rising edge of ``clk_cfg`` to its pin close to that of ``clk_pll`` at its pin. The table gives the allowed arrival difference, ``clk_cfg`` less ``clk_pll``, at each corner. Inside it the clock skew at the crossing's register pairs stays within 0.6 ns, and the crossing's setup and hold are met in both directions with the block's derates and uncertainties. At ss both edges are set by the crossing skew, and at ff by hold in each direction. The difference must fall inside the window at every corner that you sign off, so in practice keep it between -0.11 and +0.24 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Minimum (ns)
+     - Maximum (ns)
+     - Set by
+   * - ``ss_100C_1v60``
+     - -0.39
+     - +0.64
+     - crossing skew at both edges
+   * - ``ff_n40C_1v95``
+     - -0.11
+     - +0.24
+     - hold from ``clk_cfg`` to ``clk_core``, and from ``clk_core`` to ``clk_cfg``
+
+The models cannot carry the bounds on ``dem_slow_ack`` and ``core_rst_n``, so set them in your constraints. Drive ``dem_slow_ack`` straight from a register on ``clk_dem``, because it enters a synchronizer and must never glitch, and bound the path from that register to the pin by 10.52 ns. The block uses 2.74 ns at ss of the 13.333 ns that its constraints give the crossing, and the figure also allows for the model's setup arc at the pin, which the timer subtracts from the bound. Bound ``core_rst_n`` by 9.80 ns from your reset source to the pin, since the block's worst delay from the pin is 3.53 ns at ss. Deassertion is synchronized inside the block, so neither pin needs a hold or removal check. In the constraints of a top whose block instance is ``u_block``::
+
+   set_max_delay 10.52 -ignore_clock_latency -from [get_clocks clk_dem] -to [get_pins u_block/dem_slow_ack]
+   set_false_path -hold -from [get_clocks clk_dem] -to [get_pins u_block/dem_slow_ack]
+   set_max_delay 9.80 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_block/core_rst_n]
+   set_false_path -hold -from [get_ports core_rst_n] -to [get_pins u_block/core_rst_n]
+
+Note that an asynchronous clock group between ``clk_dem`` and the block's clocks removes the first bound (OpenSTA then finds no path to the pin), so separate those clocks by false paths between them instead.
+
+``make handoff-budget`` derives these figures from the hand-off netlist, parasitics and constraints (``tests/handoff/clock_budget.py``). It times the flat block with a source latency on ``clk_cfg`` at each edge of the window and a little beyond it, where a check must fail, and times a small top around each model with the two bounds.
+
 Hand-off views
 --------------
 
@@ -72,9 +129,9 @@ Hand-off views
    * - File
      - Contents and use
    * - ``panpipe_acq.gds``
-     - the layout, with the SRAMs' cells
+     - the layout, with the SRAMs' cells, and the outline drawn as the die less the keep-out
    * - ``panpipe_acq.lef``
-     - the abstract: signal pins on met2 and met3, supply pins on met5, and every layer closed beyond a band along the edge, the keep-out included
+     - the abstract: signal pins on met2 and met3, supply pins on met5, every layer closed beyond a band along the edge, and the keep-out open on every layer
    * - ``panpipe_acq_MODE_CORNER.lib``
      - timing models of ``acquisition`` and ``monitor`` at ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, each written with only its corner loaded and the sign-off run's parasitics. They rest on the SRAMs' typical Liberty, so the manifest marks them as estimates
    * - ``panpipe_acq.v``, ``panpipe_acq.pg.v``
@@ -86,4 +143,14 @@ Hand-off views
 
 Time the models with your own 5% cell derate on the block's instance, as on any cell, because their delay arcs carry no derate while their setup and hold arcs carry the block's. The models cannot carry the bounds on ``dem_slow_ack``, which crosses into ``clk_core``, and ``core_rst_n``, so bound those in your constraints. The kit's SRAM Liberty limits the address and mask pins to a 0.04 ns slew, which no cell drives at the slow corner, and the block was signed off against 1.0 ns there.
 
-The hand-off check compares each model's port timing with the flat block on the same netlist and parasitics. A model may give a port up to 25 ps more slack than the flat block, half of the 50 ps hold uncertainty, and up to 100 ps less, a quarter of the 0.40 ns setup uncertainty at 75 MHz. In run 10 the models came within -44.6 to +6.0 ps of the flat block over 562 port checks in each mode and corner, and a test top with a register at each port met setup and hold in both modes at ss and ff. The test top was placed but not routed, and its clocks were ideal.
+The hand-off check compares each model's port timing with the flat block on the same netlist and parasitics. A model may give a port up to 25 ps more slack than the flat block, half of the 50 ps hold uncertainty, and up to 100 ps less, a quarter of the 0.40 ns setup uncertainty at 75 MHz. The models come within -44.6 to +6.0 ps of the flat block over 562 port checks in each mode and corner.
+
+Routed test top
+---------------
+
+``make test-top`` builds a small top that stands for the chip, from the hand-off folder alone (``tests/handoff/top``). It places the block from its abstract and a stand-in of the PLL in the keep-out, makes ``clk_cfg`` with a divide-by-two register beside the block's north pins, and gives every data port a register on its clock. Its grid joins the block's met5 straps at both edges and the stand-in's supply, the tree builder makes its clock trees, and the router leaves no violation and no open net. It is timed with propagated clocks and its extracted parasitics in both functional modes at ss and ff, once with the timing models and once flat, with the final netlist and the sign-off SPEF under the block's instance. Setup and hold are positive on both sides, the models come within -44.6 to +5.3 ps of the flat timing at the block's pins, and the ``clk_cfg`` edge arrives 0.186 ns after the ``clk_pll`` edge at ss and 0.015 ns at ff, inside the windows above. The run records give the run that made these figures.
+
+.. image:: test_top.png
+   :alt: Routed test top with the block, the PLL stand-in in the keep-out and the ring of port registers
+
+If you time the block flat under its instance in OpenSTA, note that reading its SPEF with ``read_spef -path`` drops the coupling capacitors of the block's port nets, about 40% of the capacitance of an output's port net. The test top reads a copy in which those capacitors go to ground at the port net's node, as the block alone counts them.

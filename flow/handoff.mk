@@ -61,4 +61,28 @@ $(HANDOFF_DIR)/manifest.json: $(handoff_files) flow/handoff_manifest.py $(FLOW_R
 # The integrator's check of the hand-off views
 handoff-check: $(HANDOFF_DIR)/manifest.json
 	python3 tests/handoff/run.py --handoff $(HANDOFF_DIR) --interface $(HANDOFF_INTERFACE) \
-	    --work $(HANDOFF_CHECK_DIR) --layout-command "$(LAYOUT)"
+	    --work $(HANDOFF_CHECK_DIR)
+
+# Budgets of the top: the clk_cfg against clk_pll window at the pins, and the bounds of the two ports
+# that the models can't carry
+HANDOFF_BUDGET_DIR ?= $(dir $(patsubst %/,%,$(FLOW_RESULTS)))handoff_budget
+TEST_TOP_BUDGET ?= $(HANDOFF_BUDGET_DIR)/budget.json
+
+.PHONY: handoff-budget test-top
+handoff-budget: $(TEST_TOP_BUDGET)
+
+$(TEST_TOP_BUDGET): $(HANDOFF_DIR)/manifest.json tests/handoff/clock_budget.py tests/handoff/clock_budget.tcl $(KIT_VIEWS)
+	python3 tests/handoff/clock_budget.py --handoff $(HANDOFF_DIR) --sram-lib build/kit/$(SRAM).lib \
+	    --work $(HANDOFF_BUDGET_DIR) --out $@
+
+# Routed test top around the hand-off views, with the PLL stand-in in the keep-out
+TEST_TOP_DIR ?= $(dir $(patsubst %/,%,$(FLOW_RESULTS)))test_top
+
+test-top: $(HANDOFF_DIR)/manifest.json $(TEST_TOP_BUDGET)
+	python3 tests/handoff/top/check.py --handoff $(HANDOFF_DIR) --work $(TEST_TOP_DIR) --budget $(TEST_TOP_BUDGET) \
+	    --layout-command "$(LAYOUT)"
+
+# The integration notes' picture of the routed test top
+.PHONY: test-top-picture
+test-top-picture: test-top
+	cp $(TEST_TOP_DIR)/top.png doc/test_top.png

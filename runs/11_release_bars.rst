@@ -1,7 +1,7 @@
 Run 11: release bars
 ====================
 
-``make signoff SIGNOFF_ARGS=--release`` ran on a fresh clone of the release commit ee96e4c (tag ``v1.0``) with an empty ``build/``. The flow rebuilt the repaired layout of run 10 byte for byte (the same ``eco.def`` digest), and the sign-off run applied the release bars, under which nothing may be open. The whole make took 56 minutes, of which the sign-off run took 46. Lines from the report::
+``make signoff SIGNOFF_ARGS=--release`` ran on a fresh clone of the release 1.0 commit ee96e4c with an empty ``build/``. The flow rebuilt the repaired layout of run 10 byte for byte (the same ``eco.def`` digest), and the sign-off run applied the release bars, under which nothing may be open. The whole make took 56 minutes, of which the sign-off run took 46. Lines from the report::
 
    PASS  slack        69 of 69 items passed, 1990 s
    PASS  clocks       30 of 30 items passed, 2356 s

@@ -106,7 +106,7 @@ Each row is one layout or synthesis run that decided something; its record is th
      - 0
      - 47.7%, 35,840 cells at synthesis
    * - 11 release bars
-     - ee96e4c (``v1.0``)
+     - ee96e4c (release 1.0)
      - GDS, repair, sign-off with the release bars and hand-off (SIGNOFF PASS)
      - +0.942
      - 0

@@ -644,89 +644,6 @@ def port_clocks(sdc_lines, ports):
     return clocks
 
 
-def write_top(ports, clocks, path):
-    """Write a top with one register at each data port of the block, on the port's clock."""
-    direct = {"clk_pll", "clk_cfg", "clk_ref", "clk_dem", "test_mode", "scan_en", "scan_in"}
-    lines = [f"module {TOP}_test_top (clk_pll, clk_cfg, clk_ref, clk_dem, core_select, test_mode, scan_en, scan_in);",
-             "  input clk_pll, clk_cfg, clk_ref, clk_dem, core_select, test_mode, scan_en;",
-             "  input [7:0] scan_in;",
-             "  wire clk_core, low;",
-             "  sky130_fd_sc_hd__mux2_1 u_core_clock (.A0(clk_ref), .A1(clk_pll), .S(core_select), .X(clk_core));",
-             "  sky130_fd_sc_hd__conb_1 u_tie (.LO(low));"]
-    connections = []
-    for name, direction, width in ports:
-        if name in direct:
-            connections.append(f".{name}({name})")
-            continue
-        clock = clocks.get(name, "clk_ref")
-        lines.append(f"  wire {'[' + str(width - 1) + ':0] ' if width else ''}{name};")
-        for bit in range(max(width, 1)):
-            net = f"{name}[{bit}]" if width else name
-            register = f"{clock}_{'in' if direction == 'INPUT' else 'out'}_{name}_{bit}"
-            if direction == "INPUT":
-                lines.append(f"  sky130_fd_sc_hd__dfxtp_1 {register} (.CLK({clock}), .D(low), .Q({net}));")
-            else:
-                lines.append(f"  sky130_fd_sc_hd__dfxtp_1 {register} (.CLK({clock}), .D({net}), .Q());")
-        connections.append(f".{name}({name})")
-    lines.append(f"  {TOP} u_block ({', '.join(connections)});")
-    lines.append("endmodule")
-    path.write_text("\n".join(lines) + "\n")
-
-
-def top_sdc(sdc_lines, mode):
-    """Constrain the test top: the block's clocks and case analysis, and asynchronous clocks apart.
-
-    The clocks stay ideal, so the timer takes the model's clock tree path off its arcs, as for a top
-    tree balanced to the block's insertion."""
-    kept = ["# Test top constraints"]
-    for line in sdc_lines:
-        words = line.split()
-        if not words:
-            continue
-        if words[0] == "create_clock":
-            kept.append(line)
-        elif words[0] == "set_clock_uncertainty" and "clk_core" not in line:
-            kept.append(line)
-        elif words[0] == "set_case_analysis" and "get_ports" in line:
-            kept.append(line)
-    kept.append(f"set_case_analysis {1 if mode == 'acquisition' else 0} [get_ports core_select]")
-    if mode == "acquisition":
-        kept.append("# clk_cfg is clk_pll divided by two, and clk_ref and clk_dem are asynchronous to it")
-        kept.append("set_clock_groups -asynchronous -group {clk_pll clk_cfg} -group clk_ref -group clk_dem")
-    else:
-        kept.append("# clk_pll is stopped, and clk_cfg, clk_ref and clk_dem are asynchronous")
-        kept.append("set_clock_groups -asynchronous -group clk_cfg -group clk_ref -group clk_dem")
-    return "\n".join(kept) + "\n"
-
-
-def check_top(handoff, work, lef_pins, layout, modes, corners):
-    print("handoff check: the block from its abstract and models in a test top", flush=True)
-    ports = port_list(lef_pins)
-    figures = {}
-    for mode in modes:
-        sdc_lines = (handoff / f"{TOP}_{mode}.sdc").read_text().splitlines()
-        top = work / f"top_{mode}.v"
-        write_top(ports, port_clocks(sdc_lines, ports), top)
-        for corner in corners:
-            sdc = work / f"top_{mode}_{corner}.sdc"
-            sdc.write_text(top_sdc(sdc_lines, mode))
-            environment = {"CHECK_HANDOFF": str(handoff), "CHECK_MODE": mode, "CHECK_CORNER": corner,
-                           "CHECK_TOP": str(top), "CHECK_SDC": str(sdc)}
-            log = work / f"top_{mode}_{corner}.log"
-            print(f"handoff check: test top, {mode} at {corner}", flush=True)
-            status, text = run(layout + [str(HERE / "top.tcl")], environment, log)
-            setup = re.search(r"worst slack max (\S+)", text)
-            hold = re.search(r"worst slack min (\S+)", text)
-            errors = [line for line in text.splitlines() if re.search(r"\bError\b|\[ERROR", line)]
-            good = status == 0 and "top: done" in text and setup and hold and not errors
-            slacks = (float(setup.group(1)), float(hold.group(1))) if setup and hold else None
-            figures[(mode, corner)] = slacks
-            item(f"test top, {mode} at {corner}", bool(good) and slacks[0] >= 0 and slacks[1] >= 0,
-                 f"exit {status}, " + (f"setup {slacks[0]:+.3f} ns, hold {slacks[1]:+.3f} ns" if slacks else
-                                       "no slack reported") + (f", {errors[0].strip()}" if errors else ""))
-    return figures
-
-
 def check_manifest(handoff):
     path = handoff / "manifest.json"
     if not path.is_file():
@@ -755,33 +672,23 @@ def main():
     parser.add_argument("--handoff", default="build/handoff", help="hand-off folder")
     parser.add_argument("--interface", default="doc/interface.rst", help="interface page")
     parser.add_argument("--work", default="build/handoff_check", help="folder for the sessions' files and logs")
-    parser.add_argument("--layout-command", default="", help="the layout tool's command (default: LAYOUT of tools.mk)")
-    parser.add_argument("--skip-top", action="store_true", help="leave out the test top (reported as a failure)")
     args = parser.parse_args()
     handoff = Path(args.handoff).resolve()
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    layout = shlex.split(args.layout_command) if args.layout_command else layout_from_tools()
 
     check_manifest(handoff)
     check_pins(handoff, ROOT / args.interface if not Path(args.interface).is_absolute() else Path(args.interface))
     check_sdc_reading(handoff, work, MODES + ("shift",))
     _, lef_pins, _ = read_lef(handoff / f"{TOP}.lef")
     model_figures = check_model(handoff, work, lef_pins, MODES, CORNERS)
-    if args.skip_top:
-        item("test top", False, "left out by --skip-top")
-        top_figures = {}
-    else:
-        top_figures = check_top(handoff, work, lef_pins, layout, MODES, CORNERS)
 
     # Summarize the figures
     print("handoff check: figures", flush=True)
     for (mode, corner), (pessimistic, optimistic, compared, latency, latency_where, raw) in model_figures.items():
-        slacks = top_figures.get((mode, corner))
         print(f"handoff check:   {mode:11} {corner}: model against flat {pessimistic[0] * 1000:+.1f} to "
               f"{optimistic[0] * 1000:+.1f} ps over {compared} port checks ({raw[0] * 1000:+.1f} ps without the top's "
-              f"derate), insertion {latency * 1000:+.1f} ps at {latency_where}"
-              + (f", test top setup {slacks[0]:+.3f} ns hold {slacks[1]:+.3f} ns" if slacks else ""), flush=True)
+              f"derate), insertion {latency * 1000:+.1f} ps at {latency_where}", flush=True)
     print(f"handoff check: {'PASS' if not failures else 'FAIL'}" +
           (f" ({len(failures)} failed: {', '.join(failures[:6])})" if failures else ""), flush=True)
     return 0 if not failures else 1
