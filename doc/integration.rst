@@ -6,7 +6,7 @@ Panpipe-ACQ is placed beside the demodulator and the host as a hard block. The p
 Clocks and resets
 -----------------
 
-``clk_pll`` and ``clk_cfg`` must come from the same PLL, with ``clk_cfg`` divided by two outside the block and its rising edges aligned with those of ``clk_pll``, because the register crossing is timed as synchronous in acquisition. Both enter on the north edge beside the keep-out. ``clk_ref`` enters on the south edge below the clock switch and must run whenever the block is powered. ``clk_dem`` is asynchronous to all of them.
+``clk_pll`` and ``clk_cfg`` must come from the same PLL, with ``clk_cfg`` divided by two outside the block and its rising edges aligned with those of ``clk_pll`` within the window given below under the top's budgets, because the register crossing is timed as synchronous in acquisition. Both enter on the north edge beside the keep-out. ``clk_ref`` enters on the south edge below the clock switch and must run whenever the block is powered. ``clk_dem`` is asynchronous to all of them.
 
 Hold ``core_rst_n`` low for at least three ``clk_ref`` cycles. ``clk_pll`` may be stopped during and after it: the switch comes up on ``clk_ref``. Before you stop ``clk_pll``, switch the core to ``clk_ref`` and wait for ``CLOCK_STATUS.busy`` to fall, because a switch toward a stopped ``clk_pll`` stops ``clk_core`` until ``clk_pll`` runs or a core reset.
 
@@ -116,7 +116,7 @@ The models cannot carry the bounds on ``dem_slow_ack`` and ``core_rst_n``, so se
 
 Note that an asynchronous clock group between ``clk_dem`` and the block's clocks removes the first bound (OpenSTA then finds no path to the pin), so separate those clocks by false paths between them instead.
 
-``make handoff-budget`` derives these figures from the hand-off netlist, parasitics and constraints (``tests/handoff/clock_budget.py``). It times the flat block with a source latency on ``clk_cfg`` at each edge of the window and a little beyond it, where a check must fail, and times a small top around each model with the two bounds.
+``make handoff-budget`` derived these figures in run 12 from the hand-off netlist, parasitics and constraints (``tests/handoff/clock_budget.py``). It times the flat block with a source latency on ``clk_cfg`` at each edge of the window and a little beyond it, where a check must fail, and times a small top around each model with the two bounds.
 
 Hand-off views
 --------------
@@ -143,12 +143,12 @@ Hand-off views
 
 Time the models with your own 5% cell derate on the block's instance, as on any cell, because their delay arcs carry no derate while their setup and hold arcs carry the block's. The models cannot carry the bounds on ``dem_slow_ack``, which crosses into ``clk_core``, and ``core_rst_n``, so bound those in your constraints. The kit's SRAM Liberty limits the address and mask pins to a 0.04 ns slew, which no cell drives at the slow corner, and the block was signed off against 1.0 ns there.
 
-The hand-off check compares each model's port timing with the flat block on the same netlist and parasitics. A model may give a port up to 25 ps more slack than the flat block, half of the 50 ps hold uncertainty, and up to 100 ps less, a quarter of the 0.40 ns setup uncertainty at 75 MHz. The models come within -44.6 to +6.0 ps of the flat block over 562 port checks in each mode and corner.
+The hand-off check compares each model's port timing with the flat block on the same netlist and parasitics. A model may give a port up to 25 ps more slack than the flat block, half of the 50 ps hold uncertainty, and up to 100 ps less, a quarter of the 0.40 ns setup uncertainty at 75 MHz. In run 12 the models came within -44.6 to +6.0 ps of the flat block over 562 port checks in each mode and corner.
 
 Routed test top
 ---------------
 
-``make test-top`` builds a small top that stands for the chip, from the hand-off folder alone (``tests/handoff/top``). It places the block from its abstract and a stand-in of the PLL in the keep-out, makes ``clk_cfg`` with a divide-by-two register beside the block's north pins, and gives every data port a register on its clock. Its grid joins the block's met5 straps at both edges and the stand-in's supply, the tree builder makes its clock trees, and the router leaves no violation and no open net. It is timed with propagated clocks and its extracted parasitics in both functional modes at ss and ff, once with the timing models and once flat, with the final netlist and the sign-off SPEF under the block's instance. Setup and hold are positive on both sides, the models come within -44.6 to +5.3 ps of the flat timing at the block's pins, and the ``clk_cfg`` edge arrives 0.186 ns after the ``clk_pll`` edge at ss and 0.015 ns at ff, inside the windows above. The run records give the run that made these figures.
+``make test-top`` builds a small top that stands for the chip, from the hand-off folder alone (``tests/handoff/top``). It places the block from its abstract and a stand-in of the PLL in the keep-out, makes ``clk_cfg`` with a divide-by-two register beside the block's north pins, and gives every data port a register on its clock. Its grid joins the block's met5 straps at both edges and the stand-in's supply, the tree builder makes its clock trees, and the router leaves no violation and no open net. It is timed with propagated clocks and its extracted parasitics in both functional modes at ss and ff, once with the timing models and once flat, with the final netlist and the sign-off SPEF under the block's instance. Setup and hold are positive on both sides, the models come within -44.6 to +5.3 ps of the flat timing at the block's pins, and the ``clk_cfg`` edge arrives 0.186 ns after the ``clk_pll`` edge at ss and 0.015 ns at ff, inside the windows above. These figures are from run 12.
 
 .. image:: test_top.png
    :alt: Routed test top with the block, the PLL stand-in in the keep-out and the ring of port registers

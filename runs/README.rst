@@ -114,3 +114,21 @@ Each row is one layout or synthesis run that decided something; its record is th
      - none
      - 0
      - 47.7%, 35,840 cells at synthesis
+   * - 12 release 1.1
+     - f9e547a
+     - GDS, repair, sign-off, hand-off and routed test top (SIGNOFF PASS)
+     - +0.942
+     - 0
+     - +0.106 at ff; worst of all modes +0.102 (shift, ff); test top +0.108 flat at ff
+     - none; test top none
+     - 0; test top 0 (router)
+     - 47.7%, 35,840 cells at synthesis
+   * - 13 release 1.1 bars
+     - f9e547a
+     - GDS, repair, sign-off with the release bars, hand-off and routed test top (SIGNOFF PASS)
+     - +0.942
+     - 0
+     - +0.106 at ff; worst of all modes +0.102 (shift, ff)
+     - none
+     - 0
+     - 47.7%, 35,840 cells at synthesis
