@@ -153,4 +153,4 @@ Routed test top
 .. image:: test_top.png
    :alt: Routed test top with the block, the PLL stand-in in the keep-out and the ring of port registers
 
-If you time the block flat under its instance in OpenSTA, note that reading its SPEF with ``read_spef -path`` drops the coupling capacitors of the block's port nets, about 40% of the capacitance of an output's port net. The test top reads a copy in which those capacitors go to ground at the port net's node, as the block alone counts them.
+If you time the block flat under its instance in OpenSTA, note that reading its SPEF with ``read_spef -path`` drops the coupling capacitors of the block's port nets (0.023 of the 0.058 pF of ``dem_tmcc_info[101]``). The test top reads a copy in which those capacitors go to ground at the port net's node, as the block alone counts them.
