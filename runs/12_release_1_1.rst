@@ -82,4 +82,4 @@ Against run 10
      - not given
      - window -0.39/+0.64 ns (ss), -0.11/+0.24 ns (ff); test top +0.186 and +0.015 ns
 
-Not run: DRC and LVS of the test top, and a merged GDS of it. The test top's ss and ff parasitics come from one set of extraction rules.
+Not run: DRC and LVS of the test top, and a merged GDS of it. The test top's ss and ff parasitics come from one set of extraction rules. After the run, a trial of the test top with the port registers' outer ends as 316 more top ports, each on the die edge facing its block pin, left 17 met2 spacing faults at the block's south pins, 98 nets over the antenna limit and a flat hold of -0.083 ns at ss (the ``clk_cfg`` tree's insertion rose from 3.4 to 5.5 ns), so the release keeps the ends tied or open.

@@ -76,7 +76,7 @@ These points are known and open:
 - The SRAMs have a typical view only, so their timing and power, and every timing model of the hand-off, are estimates with a 10% derate, and DRC treats them as black boxes.
 - The nwell of the row-end cells reaches 0.19 um into the keep-out along its west edge, past the cells' outline. The layout is release 1.0's and was not to change, so the hand-off check allows this one case by name and the integration notes give the clearance. A new layout would end the rows one site short of the keep-out.
 - The abstract can't describe the block's L outline, since the kit's technology LEF has no overlap layer. The layout tool's placement check then reports a macro in the keep-out as an overlap, which the notes show how to pass.
-- The test top's extraction rules hold one corner, so its ss and ff parasitics are the same. The PLL stand-in has no timing arc, no DRC or LVS of the top was run, and its GDS was not merged.
+- The test top's extraction rules hold one corner, so its ss and ff parasitics are the same. The PLL stand-in has no timing arc, no DRC or LVS of the top was run, and its GDS was not merged. The port registers' outer ends are tied or left open, not brought to top ports: a trial with the 316 ends as ports left 17 spacing faults at the block's south pins and 98 antenna nets, and a flat hold of -0.083 ns, and was not pursued.
 - Read under the block's instance in OpenSTA, the block's SPEF loses the coupling capacitors of its port nets. The test top's flat side grounds them at the port net's node, as the block alone counts them.
 - The window's lower edge at ss is set by a scan lockup latch on `clk_cfg`, and the test top's `clk_cfg` driver and delay cells were chosen by trial on its own estimates.
 - The proof of the notify flag starts from all registers at 0, and its core-reset rules rest on the specification's Resets section as well as the interface page.
