@@ -99,7 +99,8 @@
       "+test=registers",
       "+test=resets",
       "+test=switchover",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=alarm_seen"
     ],
     "timescale": "1ns/1ps"
   },

@@ -246,7 +246,7 @@ Every register is 32 bits wide. Bits not listed read 0 and ignore writes. Byte l
      - ``FLAGS``
      - W1C
      - 0
-     - [0] sample overflow, [1] bin overflow. Sticky; writing 1 clears.
+     - [0] sample overflow, [1] bin overflow, [2] alarm seen, set in every core cycle in which ``dem_alarm`` is 1, on ``clk_pll`` and on ``clk_ref``. Sticky; writing 1 clears.
    * - 0x014
      - ``CLOCK_SELECT``
      - RW, switch
@@ -371,3 +371,9 @@ Requests that meet
      - Outstanding responses are dropped, and no address is accepted. Registers, the class table and the core clock are unchanged.
    * - A sample or bin that arrives at a full FIFO
      - It is dropped, its counter increments, and its flag in ``FLAGS`` is set.
+   * - A write of 1 to ``FLAGS[2]`` while ``dem_alarm`` is 1
+     - The flag stays set. The edges are given below.
+
+The alarm-seen flag is written and read only while ``clk_core`` runs from ``clk_pll``, so its edges are counted on ``clk_pll``. Take as edge 0 the ``clk_cfg`` rising edge on which a write to ``FLAGS`` has completed both its address and its data handshake. When no other access is waiting, the write takes effect on edge 4 and BVALID rises on edge 6. A write of 1 to bit 2 clears the flag only if ``dem_alarm`` is 0 from edge 3 to edge 4. If ``dem_alarm`` is 1 over that span, the flag stays set. If ``dem_alarm`` changes within it, the flag may be set or clear after the write, and either outcome is correct. A 1 on ``dem_alarm`` at any later time sets the flag again.
+
+A read of ``FLAGS`` takes the flag on edge 4 after its address handshake, when no other access is waiting, and RVALID rises on edge 6. The read therefore shows every alarm that ``dem_alarm`` presented up to the span from edge 2 to edge 3. An alarm that rises within that span may show in this read or only in the next one. Where an access waits for another, its edges move with its answer: a write takes effect, and a read takes the flag, two ``clk_pll`` edges before BVALID or RVALID rises.

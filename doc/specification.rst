@@ -1,7 +1,7 @@
 Panpipe-ACQ specification
 =========================
 
-Panpipe-ACQ finds the ISDB-T transmission mode, guard ratio, symbol timing and carrier frequency offset from the demodulator's time-domain samples and FFT bins, and then decodes the TMCC frame by frame. It is one flat sky130hd block, ``panpipe_acq``, with about 38,000 cells and seven 512 x 32 SRAMs (``sky130_sram_2kbyte_1rw1r_32x512_8``). While the set is on, the core runs at 75 MHz from the receiver PLL. In standby the PLL and the host are off, and the core runs from the 24 MHz crystal reference, so that the TMCC keeps being watched for the emergency-alarm flag.
+Panpipe-ACQ finds the ISDB-T transmission mode, guard ratio, symbol timing and carrier frequency offset from the demodulator's time-domain samples and FFT bins, and then decodes the TMCC frame by frame. It is one flat sky130hd block, ``panpipe_acq``, with about 38,000 cells and seven 512 x 32 SRAMs (``sky130_sram_2kbyte_1rw1r_32x512_8``). While the set is on, the core runs at 75 MHz from the receiver PLL. In standby the PLL and the host are off, and the core runs from the 24 MHz crystal reference, so that the TMCC keeps being watched for the emergency-alarm flag. A sticky alarm-seen flag keeps every alarm for the host until it clears the flag, so an alarm that has ended before the host reads is still seen.
 
 The ports and registers are given in the interface page. This page gives the clocking, the units, the memories, the floorplan and the power grid, and derives the main sizes and margins.
 

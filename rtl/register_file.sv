@@ -69,6 +69,7 @@ module register_file (
   logic [8:0]  class_pointer;
   logic        sample_overflow;
   logic        bin_overflow;
+  logic        alarm_seen;
   logic        counter_clear;
   logic [3:0]  writes_counted;
 
@@ -180,6 +181,17 @@ module register_file (
     end
   end
 
+  // Keep the alarm-seen flag
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      alarm_seen <= 1'b0;
+    end else if (tmcc_alarm) begin
+      alarm_seen <= 1'b1;
+    end else if (perform_write && address_captured == 10'h004 && strobe_captured[0] && data_captured[2]) begin
+      alarm_seen <= 1'b0;
+    end
+  end
+
   // Count the performance events. A clear wins over a count in the same cycle.
   assign counter_clear = perform_write & (address_captured == 10'h018) & strobe_captured[0] & data_captured[0];
 
@@ -225,7 +237,7 @@ module register_file (
       10'h002: read_value = {20'd0, passes, first_offset};
       10'h003: read_value = {24'd0, bin_overflow, sample_overflow, tmcc_alarm, tmcc_valid, tmcc_sync,
                              frequency_done, frequency_busy, estimate_valid};
-      10'h004: read_value = {30'd0, bin_overflow, sample_overflow};
+      10'h004: read_value = {29'd0, alarm_seen, bin_overflow, sample_overflow};
       10'h008: read_value = {2'd0, estimate_timing, 11'd0, estimate_valid, estimate_guard, estimate_mode};
       10'h009: read_value = {8'd0, estimate_ifo, 4'd0, estimate_ffo};
       10'h00A: read_value = frequency_metric;

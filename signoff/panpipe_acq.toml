@@ -9,3 +9,21 @@ layout = "build/flow/eco"
 synth = "build/synth/panpipe_acq.v"
 def = "$layout.def"
 gds = "$layout.gds"
+
+# Faults of the alarm-seen flag (FLAGS[2]), which the mutant draw seldom reaches; the alarm_seen run
+# catches each
+[[fault]]
+patch = "tests/cases/faults/clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/strobe_ignored.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/reset_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/clear_ignored.patch"
+fails = "bench"

@@ -262,7 +262,7 @@ module panpipe_acq_tb;
       pll_period = 13.333;
     end
     if (!$value$plusargs("timeout_us=%d", limit_us)) begin
-      limit_us = (test_name == "tmcc") ? 55000 : (test_name == "workload") ? 45000 : 8000;
+      limit_us = (test_name == "tmcc") ? 55000 : (test_name == "workload") ? 45000 : (test_name == "alarm_seen") ? 32000 : 8000;
     end
     void'($urandom(seed));
     pll_high = $floor(pll_period * 500.0 + 0.5) / 1000.0;
@@ -1590,6 +1590,193 @@ module panpipe_acq_tb;
     reg_read_expect(ADDR_FLAGS, 32'h0, 32'hFFFF_FFFF);
   endtask
 
+  // Alarm-seen flag
+
+  // Time of the last fall of dem_alarm
+  realtime alarm_fall_time = 0;
+
+  always @(negedge dem_alarm) begin
+    alarm_fall_time = $realtime;
+  end
+
+  // Convert a time to ps through a real variable, which keeps its fraction
+  function automatic longint to_ps(input realtime time_ns);
+    real scaled;
+    scaled = $floor(time_ns * 1000.0 + 0.5);
+    return longint'(scaled);
+  endfunction
+
+  function automatic longint now_ps();
+    return to_ps($realtime);
+  endfunction
+
+  function automatic realtime delay_to(input longint time_ps);
+    return real'(time_ps - now_ps()) / 1000.0;
+  endfunction
+
+  function automatic longint greatest_divisor(input longint first, input longint second);
+    longint rest;
+    while (second != 0) begin
+      rest = first % second;
+      first = second;
+      second = rest;
+    end
+    return first;
+  endfunction
+
+  // Wait for dem_alarm to reach a level, looking at each change and once a symbol
+  task automatic wait_alarm(input logic level, input realtime limit_ns, input string what);
+    realtime start;
+    start = $realtime;
+    while (dem_alarm !== level && $realtime - start < limit_ns) begin
+      @(u_source.symbol_count or dem_alarm);
+    end
+    check(dem_alarm === level, $sformatf("dem_alarm not %b within %0.0f ns %s", level, limit_ns, what));
+  endtask
+
+  // Follow FLAGS[2] over four TMCC frames. The first gives the sync word, the second raises
+  // dem_alarm, the third lowers it and the fourth raises it again in monitor. The last symbols of
+  // the second and third frames start at the same phase of clk_dem to clk_pll, so that dem_alarm
+  // falls as many clk_pll edges after the third as it rose after the second, and a clear can be
+  // timed to take effect on the last edge that samples it high.
+  task automatic run_alarm_seen();
+    logic [1:0] response;
+    int         frame_symbols;
+    longint     dem_ps;
+    longint     pll_ps;
+    longint     pattern_ps;
+    longint     pll_start_ps;
+    longint     first_negedge_ps;
+    longint     release_ps;
+    longint     rise_ps;
+    longint     latency_ps;
+    longint     fall_ps;
+    longint     restart_ps;
+
+    dem_ps = to_ps(DEM_PERIOD_NS);
+    pll_ps = to_ps(pll_high) + to_ps(pll_low);
+    pattern_ps = dem_ps / greatest_divisor(dem_ps, pll_ps) * pll_ps;
+    pll_start_ps = to_ps(pll_start);
+    first_negedge_ps = to_ps(dem_start) + dem_ps / 2;
+
+    // find the integer offset, which places the TMCC carriers
+    load_case("m1g2", 0);
+    apply_resets();
+    bring_up();
+    control_value = {28'h0, expect_words[EXPECT_MODE][1:0], 2'b00};
+    reg_write(ADDR_CONTROL, control_value);
+    load_class(int'(expect_words[EXPECT_MODE]), int'($signed(expect_words[EXPECT_IFO][7:0])));
+    reg_read_expect(ADDR_FLAGS, 32'h0, 32'hFFFF_FFFF);
+    u_source.pause_request = 1;
+    resume_streams(0);
+    frequency_search(12, expect_words[EXPECT_FLAGS][CASE_FIRST_SETTINGS +: 12], expect_words[EXPECT_IFO][7:0],
+                     expect_words[EXPECT_METRIC], expect_words[EXPECT_METRIC_KNOWN][0]);
+
+    // send the first two frames of the short sequence twice: no alarm with sync word W0, then the
+    // alarm with W1
+    frame_symbols = TMCC_LEAD_SYMBOLS;
+    require_file({cases, "/tmcc_short.hex"});
+    u_source.load_tmcc({cases, "/tmcc_short.hex"}, 2 * frame_symbols, 0);
+    for (int symbol = 0; symbol < 2 * frame_symbols; symbol++) begin
+      u_source.tmcc_memory[2 * frame_symbols + symbol] = u_source.tmcc_memory[symbol];
+    end
+    u_source.tmcc_length = 4 * frame_symbols;
+    wait (u_source.symbol_count >= tmcc_ready_symbol + 2);
+    u_source.pause_request = 1;
+    wait (u_source.bins_paused);
+    control_value[1] = 1;
+    reg_write(ADDR_CONTROL, control_value);
+    wait_cfg(8);
+    u_source.tmcc_symbol = 0;
+    u_source.tmcc_overlay = 1;
+    u_source.pause_request = 0;
+    $display("%t TMCC frames started: %0d symbols", $realtime, u_source.tmcc_length);
+
+    // start the last symbol of the second frame on a chosen clk_dem edge and time the alarm
+    wait (u_source.tmcc_symbol == 2 * frame_symbols - 2);
+    u_source.pause_request = 1;
+    wait (u_source.bins_paused);
+    release_ps = first_negedge_ps + ((now_ps() + 1_000_000 - first_negedge_ps) / dem_ps + 1) * dem_ps;
+    release_source(real'(release_ps) / 1000.0);
+    wait_alarm(1'b1, 100_000.0, "after the second frame");
+    rise_ps = now_ps();
+    latency_ps = rise_ps - release_ps;
+    check((rise_ps - pll_start_ps) % pll_ps == 0, "dem_alarm rose off the clk_pll edges");
+    $display("%t dem_alarm rose %0d ps after the last symbol started", $realtime, latency_ps);
+    reg_read_expect(ADDR_FLAGS, 32'h4, 32'hFFFF_FFFF);
+    reg_read_expect(ADDR_STATUS, 32'h20, 32'h20);
+
+    // restart clk_pll on its own edges, with clk_cfg rising on those of the parity of the alarm's
+    // edge, because a write takes effect only on a clk_cfg edge
+    wait (u_source.tmcc_symbol == 3 * frame_symbols - 2);
+    u_source.pause_request = 1;
+    wait (u_source.bins_paused);
+    switch_to_ref();
+    pll_run = 0;
+    wait (pll_parked);
+    restart_ps = pll_start_ps + ((now_ps() - pll_start_ps) / pll_ps + 2) * pll_ps;
+    if (((restart_ps - rise_ps) / pll_ps) % 2 != 0) begin
+      restart_ps += pll_ps;
+    end
+    #(delay_to(restart_ps));
+    pll_run = 1;
+    switch_to_pll();
+    wait_slow_release(400);
+
+    // start the last symbol of the third frame at the same phase, and time a clear so that its
+    // edge 4 is the one on which dem_alarm falls
+    release_ps += ((now_ps() + 1_000_000 - release_ps) / pattern_ps + 1) * pattern_ps;
+    fall_ps = release_ps + latency_ps;
+    release_source(real'(release_ps) / 1000.0);
+    #(delay_to(fall_ps - 6 * pll_ps + 1000));
+    check(clk_cfg === 1'b1 && (now_ps() - 1000 - pll_start_ps) % pll_ps == 0,
+          "the clear cannot start 1 ns after a clk_cfg edge");
+    u_host.no_align = 1;
+    reg_write(ADDR_FLAGS, 32'h4);
+    check(dem_alarm === 1'b0 && to_ps(alarm_fall_time) == fall_ps,
+          $sformatf("dem_alarm fell at %0d ps, the clear was timed for %0d ps", to_ps(alarm_fall_time), fall_ps));
+    $display("%t a clear met the last cycle of dem_alarm", $realtime);
+
+    // the flag holds after dem_alarm falls, and only a write of 1 with byte 0 clears it
+    reg_read_expect(ADDR_FLAGS, 32'h4, 32'hFFFF_FFFF);
+    reg_read_expect(ADDR_STATUS, 32'h00, 32'h20);
+    reg_write(ADDR_FLAGS, 32'hFFFF_FFFB);
+    reg_read_expect(ADDR_FLAGS, 32'h4, 32'hFFFF_FFFF);
+    u_host.write_strobe(ADDR_FLAGS, 32'hFFFF_FFFF, 4'b1110, response);
+    check(response === RESP_OKAY, "FLAGS write without byte 0 not OKAY");
+    reg_read_expect(ADDR_FLAGS, 32'h4, 32'hFFFF_FFFF);
+    reg_write(ADDR_FLAGS, 32'h4);
+    reg_read_expect(ADDR_FLAGS, 32'h0, 32'hFFFF_FFFF);
+
+    // switch to clk_ref in the last symbol of the fourth frame, so that its alarm rises in monitor
+    wait (u_source.tmcc_symbol == 4 * frame_symbols - 1);
+    wait (u_source.bin_pointer >= 1792);
+    check(dem_alarm === 1'b0, "dem_alarm set before the fourth frame ended");
+    switch_to_ref();
+    check(dem_alarm === 1'b0, "dem_alarm rose before clk_core ran from clk_ref");
+    wait_alarm(1'b1, 100_000.0, "in monitor");
+    check(dem_slow_request === 1'b1, "dem_alarm rose after monitor ended");
+    $display("%t dem_alarm rose in monitor", $realtime);
+    wait_ref(20);
+    switch_to_pll();
+    wait_slow_release(400);
+    reg_read_expect(ADDR_FLAGS, 32'h4, 32'hFFFF_FFFF);
+    check(u_check.frames.size() == 3, $sformatf("%0d TMCC updates, expected 3", u_check.frames.size()));
+
+    // a clear while dem_alarm stays 1 leaves the flag set, and the core reset clears it
+    reg_write(ADDR_FLAGS, 32'h4);
+    reg_read_expect(ADDR_FLAGS, 32'h4, 32'hFFFF_FFFF);
+    $display("%t core_rst_n with the flag set", $realtime);
+    core_rst_n = 0;
+    wait_ref(4);
+    core_rst_n = 1;
+    poll(ADDR_CLOCK_STATUS, 32'h4, 32'h4, 500, "CLOCK_STATUS.ready after core_rst_n");
+    check(dem_alarm === 1'b0, "dem_alarm set after core_rst_n");
+    switch_to_pll();
+    reg_read_expect(ADDR_FLAGS, 32'h0, 32'hFFFF_FFFF);
+    stop_streams();
+  endtask
+
   // Dispatch
   task automatic run_test();
     #0.001;
@@ -1610,6 +1797,7 @@ module panpipe_acq_tb;
       "resets": run_resets();
       "switchover": run_switchover();
       "overflow": run_overflow();
+      "alarm_seen": run_alarm_seen();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cfg(8);

@@ -107,6 +107,8 @@ Every counter is 32 bits wide, counts on the ungated ``clk_core`` in every mode,
 
 The overflow flags in ``FLAGS`` and ``STATUS`` are set in every cycle in which a drop count is not 0, and a write of 1 clears them. A drop in the same cycle as the clearing write keeps the flag set.
 
+The alarm-seen flag in ``FLAGS[2]`` is set in the same way in every core cycle in which ``dem_alarm`` is 1. The register file runs on the ungated ``clk_core``, so the flag is also set in monitor, and an alarm that rose and fell on ``clk_ref`` is still shown when the host reads ``FLAGS`` after the switch back to ``clk_pll``. A write of 1 clears it, unless ``dem_alarm`` is 1 in the cycle in which the write takes effect. The core reset clears it.
+
 Verification
 ------------
 
