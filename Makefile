@@ -37,7 +37,11 @@ $(SYNTH_NETLIST): $(RTL) $(SDC) design.json tools/synth.tcl tools/tools.mk $(KIT
 # Floorplan, placement and the trial clock tree
 -include flow/flow.mk
 -include flow/handoff.mk
--include eco/change.mk
+
+# A metal-only change on a frozen layout, when one is named (eco/README.rst)
+ifdef CHANGE_ECO
+include eco/change.mk
+endif
 
 # Equivalence of the last netlist through global placement, with its scan chains stitched, and the RTL
 PLACED_NETLIST ?= $(FLOW_RESULTS)/scan/$(TOP).v
@@ -143,24 +147,30 @@ records:
 	python3 tests/records/paths.py --signoff $(SIGNOFF_OUT) --before $(FLOW_RESULTS)/final \
 	    --after $(FLOW_RESULTS)/eco --run "$(RECORD_RUN)" --out build/records/paths.rst
 
-# The whole sign-off run on the repaired base and on its metal-only change, side by side, each
-# followed by the project's own checks and the hand-off views with their check and the test top;
-# any failing fails
+# The whole sign-off run of the repaired layout with the block's configuration and with the standby
+# configuration, side by side; the first is followed by the project's own checks and the hand-off views
+# with their check and the test top, the second by the standby power breakdown; any failing fails
 FINAL_LAYOUT ?= $(FLOW_RESULTS)/eco.def $(FLOW_RESULTS)/eco.gds
+STANDBY_CONFIG := signoff/$(TOP)_standby.toml
+STANDBY_SIGNOFF := build/signoff/$(TOP)_standby
 
 # The sub-make keeps the sign-off command off the line that calls it, so that make -n only prints it
-.PHONY: signoff signoff-base signoff-change signoff-run
-signoff: $(SYNTH_NETLIST) $(FINAL_LAYOUT) $(KIT_VIEWS) $(CHANGE_SYNTH) $(CHANGE_RESULTS)/eco.def $(CHANGE_RESULTS)/eco.gds
-	$(MAKE) -k -j2 signoff-base signoff-change
+.PHONY: signoff signoff-base signoff-standby signoff-run standby-signoff-run
+signoff: $(SYNTH_NETLIST) $(FINAL_LAYOUT) $(KIT_VIEWS)
+	$(MAKE) -k -j2 signoff-base signoff-standby
 
 signoff-base:
 	$(MAKE) -k -j1 signoff-run owncheck handoff-check test-top
 
-signoff-change:
-	$(MAKE) -k -j1 change-signoff-run change-owncheck change-handoff
+signoff-standby:
+	$(MAKE) -k -j1 standby-signoff-run standby-power
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 
 signoff-run:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D layout=$(basename $(firstword $(FINAL_LAYOUT))) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+standby-signoff-run:
+	signoff run $(STANDBY_CONFIG) -j $(SIGNOFF_JOBS) -D layout=$(basename $(firstword $(FINAL_LAYOUT))) \
+	    --out $(STANDBY_SIGNOFF) $(SIGNOFF_ARGS)

@@ -1,7 +1,11 @@
-# Alarm-seen change: the frozen sources copied, then the change's patch applied
+# Metal-only change on a frozen layout
+# The Makefile includes this only when a change is named on make's command line or in an include of its
+# own: CHANGE_RTL_PATCH (its patch of rtl/, tb/, model/ and doc/), CHANGE_DESIGN (its design file, naming
+# the patched copy), CHANGE_ECO (its spare-cell operations), CHANGE_CONFIG (its sign-off configuration),
+# CHANGE_BASE_DIGEST (the SHA-256 of the frozen base's DEF) and CHANGE_OWNCHECK_RTL (the changed files for
+# the own checks' RTL runs).
 
 CHANGE_SOURCE := build/change/source
-CHANGE_RTL_PATCH := eco/alarm_seen.patch
 CHANGE_COPIED := $(shell find rtl tb model doc -type f -not -path '*/__pycache__/*')
 
 .PHONY: change-source
@@ -16,16 +20,15 @@ $(CHANGE_SOURCE).stamp: $(CHANGE_RTL_PATCH) $(CHANGE_COPIED) eco/change.mk
 	touch $@
 
 # Synthesis of the changed RTL, which the change's equivalence checks compare with
-CHANGE_NAME := $(TOP)-alarm
-CHANGE_CONFIG := signoff/$(TOP)_alarm.toml
+CHANGE_NAME := $(shell sed -n 's/^name = "\(.*\)"/\1/p' $(CHANGE_CONFIG))
 CHANGE_DIR := build/change
 CHANGE_SYNTH := $(CHANGE_DIR)/synth/$(TOP).v
-CHANGE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+CHANGE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHANGE_DESIGN)"))["files"]))')
 
 .PHONY: change-synth
 change-synth: $(CHANGE_SYNTH)
 
-$(CHANGE_SYNTH): $(CHANGE_SOURCE).stamp eco/design.json $(SDC) tools/synth.tcl tools/tools.mk $(KIT_VIEWS)
+$(CHANGE_SYNTH): $(CHANGE_SOURCE).stamp $(CHANGE_DESIGN) $(SDC) tools/synth.tcl tools/tools.mk $(KIT_VIEWS)
 	rm -rf $(CHANGE_DIR)/synth
 	mkdir -p $(CHANGE_DIR)/synth
 	$(SYNTHESIS) $(TOP) $(CHANGE_DIR)/synth constraints/acquisition.sdc $(CHANGE_RTL) > $(CHANGE_DIR)/synth/synth.log 2>&1 \
@@ -36,15 +39,14 @@ $(CHANGE_SYNTH): $(CHANGE_SOURCE).stamp eco/design.json $(SDC) tools/synth.tcl t
 # Its results take the base's names (eco.def, eco.odb, eco.gds) in a folder of their own, so that
 # the hand-off and the project's checks run on it as on the base.
 CHANGE_RESULTS := $(CHANGE_DIR)/flow
-CHANGE_ECO := eco/alarm_seen.eco
-CHANGE_LAYERS := met1-met3
+CHANGE_LAYERS ?= met1-met3
 CHANGE_SIGNOFF := build/signoff/$(CHANGE_NAME)
 CHANGE_BASE_LAYOUT := $(FLOW_RESULTS)/eco
 CHANGE_LEFS := --lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
     --lef $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef --lef build/kit/$(SRAM).lef
 
 change_patch_inputs := flow/change.tcl $(FLOW_SETTINGS) $(CHANGE_ECO) $(CHANGE_BASE_LAYOUT).odb \
-    $(CHANGE_BASE_LAYOUT).def $(FLOW_RESULTS)/scan/chains.txt eco/base_layout.sha256
+    $(CHANGE_BASE_LAYOUT).def $(FLOW_RESULTS)/scan/chains.txt
 change_route_inputs := flow/change_route.tcl flow/splice_def.py flow/change_check.tcl $(FLOW_SETTINGS) \
     $(CHANGE_RESULTS)/patched.def $(CHANGE_RESULTS)/changed_nets.txt $(CHANGE_BASE_LAYOUT).def $(KIT_VIEWS)
 change_gds_inputs := flow/gds.py $(CHANGE_RESULTS)/eco.def
@@ -65,7 +67,7 @@ change: $(CHANGE_RESULTS)/eco.def $(CHANGE_RESULTS)/eco.gds
 # The patch names the base's cells and nets, so it is applied only to the base whose digest was recorded
 $(CHANGE_RESULTS)/patched.def $(CHANGE_RESULTS)/changed_nets.txt $(CHANGE_RESULTS)/chains.txt &: $(CHANGE_RESULTS)/patch.digest
 	@digest="$$(sha256sum < $(CHANGE_BASE_LAYOUT).def | cut -d' ' -f1)"; \
-	if [ "$$digest" != "$$(grep -v '^#' eco/base_layout.sha256 | tr -d ' \n')" ]; then \
+	if [ "$$digest" != "$(CHANGE_BASE_DIGEST)" ]; then \
 	    echo "change: $(CHANGE_BASE_LAYOUT).def is not the frozen base ($$digest)"; exit 1; fi; \
 	echo "change: $(CHANGE_BASE_LAYOUT).def is the frozen base ($$digest)"
 	CHANGE_BASE=$(CHANGE_BASE_LAYOUT).odb CHANGE_PATCH=$(CHANGE_ECO) CHANGE_CHAINS=$(FLOW_RESULTS)/scan/chains.txt \
@@ -91,7 +93,7 @@ $(CHANGE_RESULTS)/eco.def $(CHANGE_RESULTS)/eco.odb &: $(CHANGE_RESULTS)/route.d
 
 # Stream the change and compare it with the base's GDS layer by layer: only the layers of the change's
 # mask set may differ
-CHANGE_MASKS := mcon met1 via met2 via2 met3
+CHANGE_MASKS ?= mcon met1 via met2 via2 met3
 
 $(CHANGE_RESULTS)/eco.gds: $(CHANGE_RESULTS)/gds.digest $(CHANGE_BASE_LAYOUT).gds
 	$(PYTHON_EXE) flow/gds.py --def $(CHANGE_RESULTS)/eco.def --out $@ --work $(CHANGE_RESULTS)/gds \
@@ -117,8 +119,8 @@ change-owncheck:
 	    FINAL_SPEF=$(CHANGE_SIGNOFF)/parasitics/ss_100C_1v60.spef SIGNOFF_OUT=$(CHANGE_SIGNOFF) \
 	    OWNCHECK_DIR=build/owncheck_change OWNCHECK_CHAINS=$(CHANGE_RESULTS)/chains.txt \
 	    OWNCHECK_STAGES=$(CHANGE_DIR)/synth/stages OWNCHECK_EQUIVALENCE=build/equivalence_change \
-	    OWNCHECK_DESIGN=eco/design.json \
-	    OWNCHECK_RTL="--replace rtl/register_file.sv=$(CHANGE_SOURCE)/rtl/register_file.sv"
+	    OWNCHECK_DESIGN=$(CHANGE_DESIGN) \
+	    OWNCHECK_RTL="$(foreach file,$(CHANGE_OWNCHECK_RTL),--replace $(file)=$(CHANGE_SOURCE)/$(file))"
 
 # The hand-off folders are named on the command line, since the base's make exports its own
 change-handoff:
@@ -130,7 +132,7 @@ change-handoff:
 .PHONY: change-picture
 change-picture: $(CHANGE_RESULTS)/eco.def
 	QT_QPA_PLATFORM=offscreen FLOW_RESULTS=$(CHANGE_RESULTS) CHANGE_PICTURE_DEF=$(CHANGE_RESULTS)/eco.def \
-	    CHANGE_NETS=$(CHANGE_RESULTS)/changed_nets.txt CHANGE_PICTURE=doc/change_nets.png $(PICTURE_TOOL) flow/change_picture.tcl
+	    CHANGE_NETS=$(CHANGE_RESULTS)/changed_nets.txt CHANGE_PICTURE=$(CHANGE_DIR)/change_nets.png $(PICTURE_TOOL) flow/change_picture.tcl
 
 # Setup at ss and hold at ff through each changed net, in both functional modes, on sign-off's parasitics
 .PHONY: change-paths

@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 set base_db [setting CHANGE_BASE build/flow/eco.odb]
-set patch_file [setting CHANGE_PATCH eco/alarm_seen.eco]
+set patch_file $::env(CHANGE_PATCH)
 set change_results [setting CHANGE_RESULTS build/change]
 set base_chains [setting CHANGE_CHAINS [file dirname $base_db]/scan/chains.txt]
 foreach file [list $base_db $patch_file $base_chains] {
