@@ -72,6 +72,17 @@ if {[file extension $database] eq ".def"} {
     read_db $database
 }
 source $platform_rc
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Take the layout as routed once any net has wires
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
 
 # Give every clock its built tree and every net its parasitics
 proc load_parasitics {} {
@@ -233,6 +244,233 @@ proc report_spares {mode} {
               [lindex $arrivals 0] [lindex $arrivals end]]
 }
 
+# Centre of an instance, in microns
+proc place_of {inst} {
+    set box [[sta::sta_to_db_inst $inst] getBBox]
+    return [format "%.0f, %.0f" [expr {[$box xCenter] / double($::dbu)}] [expr {[$box yCenter] / double($::dbu)}]]
+}
+
+# Routed length of a net on each layer, longest first, or its pins' half perimeter before routing
+proc wire_layers {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        if {$::routed} {
+            return ""
+        }
+        set boxes {}
+        foreach iterm [$net getITerms] {
+            lappend boxes [[$iterm getInst] getBBox]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend boxes [[lindex [$bterm getBPins] 0] getBBox]
+        }
+        set xs [lsort -integer [lmap box $boxes {$box xCenter}]]
+        set ys [lsort -integer [lmap box $boxes {$box yCenter}]]
+        set perimeter [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+        return [format "placed, %.0f half perimeter" [expr {$perimeter / double($::dbu)}]]
+    }
+    set lengths {}
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {![$shape isVia]} {
+            dict incr lengths [[$shape getTechLayer] getName] [expr {max([$shape getDX], [$shape getDY])}]
+        }
+    }
+    set parts {}
+    foreach {layer length} [lsort -stride 2 -index 1 -integer -decreasing $lengths] {
+        if {$length >= $::dbu} {
+            lappend parts [format "%s %.0f" $layer [expr {$length / double($::dbu)}]]
+        }
+    }
+    return [join $parts ", "]
+}
+
+# Clock pins of a clock's sinks, latest first, with their derated arrivals
+proc latest_sinks {clock count} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {![tied $pin]} {
+            set arrival [get_property $pin arrival_max_rise]
+            if {[string is double -strict $arrival] && abs($arrival) < 1.0e6} {
+                lappend arrivals [list $arrival $pin]
+            }
+        }
+    }
+    return [lrange [lsort -real -decreasing -index 0 $arrivals] 0 [expr {$count - 1}]]
+}
+
+# Read the pins of a clock path from the timer's expanded report, up to the named pin
+proc clock_path_records {text last} {
+    set records {}
+    set started 0
+    foreach line [split $text "\n"] {
+        if {!$started} {
+            set started [string match "---*" [string trim $line]]
+            continue
+        }
+        if {[regexp {^\s*-?[\d.]+\s+-?[\d.]+\s+clock (\S+) \(rise edge\)\s*$} $line]
+            || [regexp {^\s*-?[\d.]+\s+-?[\d.]+\s+clock source latency\s*$} $line]} {
+            continue
+        }
+        if {![regexp {^\s*((?:-?[\d.]+\s+)+)([\^v])\s+(\S+)\s+\((.+)\)\s*$} $line -> numbers edge name cell]} {
+            error "unread line in the clock path: [string trim $line]"
+        }
+        set numbers [regexp -all -inline {\S+} $numbers]
+        if {[llength $numbers] == 5} {
+            lassign $numbers fanout cap slew delay time
+            set kind driver
+        } elseif {[llength $numbers] == 3} {
+            lassign $numbers slew delay time
+            set fanout ""
+            set cap ""
+            set kind load
+        } else {
+            error "unread line in the clock path: [string trim $line]"
+        }
+        lappend records [dict create kind $kind name $name cell $cell edge $edge fanout $fanout cap $cap \
+                             slew $slew delay $delay time $time]
+        if {$name eq $last} {
+            return $records
+        }
+    }
+    error "the clock path does not reach $last"
+}
+
+# Split the latest sink's clock path into the trunk, the switch and each level of the tree
+# The tree below the root inverter is the sink's own clock path. The part above it, the generated
+# clock's source latency, is read from the expanded launch path of a register on clk_core, the
+# latest that has a timed path, since the timer expands a generated clock only there.
+proc report_branch {mode port latest_pin latest} {
+    set gate [dict get {clk_pll u_clock_switch.u_pll_gate clk_ref u_clock_switch.u_ref_gate} $port]
+    set root_pin u_clock_switch.u_root/Y
+    set upper {}
+    foreach entry [latest_sinks clk_core 200] {
+        sta::redirect_string_begin
+        report_checks -from [lindex $entry 1] -path_delay max -format full_clock_expanded \
+            -fields {input_pin fanout cap slew} -digits 3
+        set text [sta::redirect_string_end]
+        if {[string match "*Startpoint:*" $text]} {
+            if {[catch {clock_path_records $text $root_pin} upper]} {
+                unmeasured "branch of $latest_pin: $upper, from [get_full_name [lindex $entry 1]]"
+                return
+            }
+            break
+        }
+    }
+    if {[llength $upper] == 0} {
+        unmeasured "branch of $latest_pin: none of the 200 latest clk_core registers starts a timed path"
+        return
+    }
+    sta::redirect_string_begin
+    report_path -max -format full_clock_expanded -fields {input_pin fanout cap slew} -digits 3 [get_pins $latest_pin] rise
+    set text [sta::redirect_string_end]
+    if {[catch {clock_path_records $text $latest_pin} lower]} {
+        unmeasured "branch of $latest_pin: $lower"
+        return
+    }
+    if {[dict get [lindex $lower 0] name] ne $root_pin
+        || abs([dict get [lindex $lower 0] time] - [dict get [lindex $upper end] time]) > 0.002} {
+        unmeasured "branch of $latest_pin: its clock path does not start at the root inverter's output as the source path ends"
+        return
+    }
+    set records [concat $upper [lrange $lower 1 end]]
+    set first [lindex $records 0]
+    if {[dict get $first name] ne $port || [dict get $first kind] ne "driver"} {
+        unmeasured "branch of $latest_pin: its clock path starts at [dict get $first name], not at $port"
+        return
+    }
+    if {abs([dict get [lindex $records end] time] - $latest) > 0.002} {
+        unmeasured [format "branch of %s: its clock path ends at %.3f ns, not at its arrival of %.3f ns" \
+                        $latest_pin [dict get [lindex $records end] time] $latest]
+        return
+    }
+
+    # Pair each driver with the load that the path takes next
+    set rows {}
+    set part trunk
+    set marks {}
+    for {set index 0} {$index < [llength $records] - 1} {incr index} {
+        set driver [lindex $records $index]
+        set load [lindex $records [expr {$index + 1}]]
+        if {[dict get $driver kind] ne "driver" || [dict get $load kind] ne "load"} {
+            unmeasured "branch of $latest_pin: no load after [dict get $driver name] in its clock path"
+            return
+        }
+        incr index
+        set name [dict get $driver name]
+        if {$name eq $port} {
+            set bterm [sta::sta_to_db_port [get_ports $port]]
+            set net [$bterm getNet]
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            set place [format "%.0f, %.0f" [expr {[$box xCenter] / double($::dbu)}] [expr {[$box yCenter] / double($::dbu)}]]
+        } else {
+            set pin [get_pins $name]
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            set place [place_of [get_cells -of_objects $pin]]
+        }
+        set instance [lindex [split $name /] 0]
+        if {$instance eq $gate} {
+            set part switch
+            dict set marks gate [dict get $driver time]
+            dict set marks gate_input [expr {[dict get $driver time] - [dict get $driver delay]}]
+        }
+        if {$instance eq "u_clock_switch.u_root"} {
+            dict set marks root [dict get $driver time]
+        }
+        set layers [wire_layers $net]
+        if {$layers eq ""} {
+            unmeasured "branch of $latest_pin: net [$net getName] of $name has no wire in a routed layout"
+            return
+        }
+        lappend rows [list $part $name [dict get $driver cell] $place [dict get $driver fanout] $layers \
+                          [dict get $driver delay] [dict get $load delay] [dict get $load time] [dict get $load slew]]
+        if {$instance eq "u_clock_switch.u_root"} {
+            set part tree
+        }
+    }
+    foreach mark {gate root} {
+        if {![dict exists $marks $mark]} {
+            unmeasured "branch of $latest_pin: its clock path does not pass the switch's [dict get {gate {leg gate} root {root inverter}} $mark]"
+            return
+        }
+    }
+
+    # Print the stages, the three parts and the latest sinks
+    set sink [lindex $records end]
+    lappend rows [list sink $latest_pin [dict get $sink cell] [place_of [get_cells -of_objects [get_pins $latest_pin]]] \
+                      "" "" "" "" [dict get $sink time] [dict get $sink slew]]
+    set sinks [latest_sinks clk_core 8]
+    set name_width 12
+    set wire_width 9
+    foreach row $rows {
+        set name_width [expr {max($name_width, [string length [lindex $row 1]])}]
+        set wire_width [expr {max($wire_width, [string length [lindex $row 5]])}]
+    }
+    foreach entry $sinks {
+        set name_width [expr {max($name_width, [string length [get_full_name [lindex $entry 1]]])}]
+    }
+    note [format "%s: latest branch from %s, derated, %s" $mode $port $::corner]
+    set format "| %-6s | %-${name_width}s | %-10s | %-10s | %6s | %-${wire_width}s | %6s | %6s | %8s | %6s |"
+    note [format $format part driver cell "x, y (um)" fanout "wire (um)" "cell" "wire" arrival slew]
+    foreach row $rows {
+        lassign $row part name cell place fanout layers cell_delay wire_delay time slew
+        regsub {^sky130_fd_sc_hd__} $cell {} cell
+        note [format $format $part $name $cell $place $fanout $layers $cell_delay $wire_delay $time $slew]
+    }
+    note [format "%s: from %s, pin to leg gate %.3f ns, switch %.3f ns, root to sink %.3f ns, insertion %.3f ns" \
+              $mode $port [dict get $marks gate_input] [expr {[dict get $marks root] - [dict get $marks gate_input]}] \
+              [expr {$latest - [dict get $marks root]}] $latest]
+    set format "| %-${name_width}s | %8s | %-10s | %-28s |"
+    note [format $format "latest sinks" arrival "x, y (um)" leaf]
+    foreach entry $sinks {
+        lassign $entry arrival pin
+        set leaf [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]]
+        note [format $format [get_full_name $pin] [format %.3f $arrival] [place_of [get_cells -of_objects $pin]] $leaf]
+    }
+}
+
 # Insertion from the pin through the switch, with the derates, and skew without them
 proc report_mode {mode port} {
     global insertion_limit skew_limit
@@ -245,6 +483,7 @@ proc report_mode {mode port} {
     lassign $spread sinks earliest earliest_pin latest latest_pin
     note [format "%s: insertion from %s to %d sinks, %.3f to %.3f ns (latest %s), limit %.1f ns: %s" \
               $mode $port $sinks $earliest $latest $latest_pin $insertion_limit [verdict $latest $insertion_limit]]
+    report_branch $mode $port $latest_pin $latest
 
     report_spares $mode
 

@@ -48,6 +48,7 @@ def main():
         text = ""
     lines = [line for line in text.splitlines() if "clock report" in line or ": insertion" in line
              or ": without derates" in line or "crossing" in line or "root inverter" in line
+             or "latest branch" in line or "pin to leg gate" in line or line.startswith("|")
              or "Error" in line or "ERROR" in line]
     for line in lines:
         print(line)
