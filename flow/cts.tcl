@@ -108,8 +108,9 @@ clock_tree_synthesis -buf_list $cts_tree_cells -root_buf $cts_root_buffer \
 # Build the core tree again without the gated branches, then hang the gates on the root net
 # Built in one pass, the tree puts the gates at its third or fourth level and pads the ungated
 # branches to match, so that the gated branches, which are the latest, start 0.4 to 0.6 ns after
-# the root. Hung on the root net, the gates start them at once, and the ungated tree's own root
-# buffer holds its branches near them.
+# the root. Hung on the root net, the gates start them at once. The ungated tree grows from an
+# inverter: below a clock buffer the builder adds an inverter of fanout one to keep the polarity,
+# and the far west branch then took three stages, 0.6 ns, to its first fork.
 set root_net [[[$block findInst u_clock_switch.u_root] findITerm Y] getNet]
 set gate_pins {}
 foreach gate {u_guard_clock_gate.u_cell u_frequency_clock_gate.u_cell} {
@@ -119,8 +120,14 @@ foreach gate {u_guard_clock_gate.u_cell u_frequency_clock_gate.u_cell} {
     lappend gate_pins $iterm
     prune_clock_cells $old
 }
-clock_tree_synthesis -clk_nets [list [$root_net getName]] -buf_list $cts_tree_cells -root_buf $cts_root_buffer \
+clock_tree_synthesis -clk_nets [list [$root_net getName]] -buf_list $cts_tree_cells -root_buf $cts_core_root_cell \
     -sink_clustering_size $cts_tree_cluster_size -sink_clustering_max_diameter $cts_tree_cluster_diameter
+set core_root ""
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        set core_root [[$iterm getInst] getName]
+    }
+}
 foreach iterm $gate_pins {
     $iterm connect $root_net
 }
@@ -140,7 +147,7 @@ $spare_root setPlacementStatus PLACED
 foreach iterm $spare_clock_pins {
     $iterm connect $spare_net
 }
-clock_tree_synthesis -clk_nets [list [$spare_net getName]] -buf_list $cts_tree_cells -root_buf $cts_root_buffer \
+clock_tree_synthesis -clk_nets [list [$spare_net getName]] -buf_list $cts_tree_cells -root_buf $cts_core_root_cell \
     -sink_clustering_size $cts_tree_cluster_size -sink_clustering_max_diameter $cts_tree_cluster_diameter
 
 # Drive each leg gate from a trunk of its own: a clock inverter at the pin and another halfway
@@ -388,6 +395,68 @@ while {$spare_delays < 8 && $spare_gap > 0.1} {
     set spare_gap [spare_gap]
     incr spare_delays
     puts [format "cts: %s ahead of the spare branch, %.3f ns ahead of the other sinks" $best $spare_gap]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Delay the ungated tree until its latest sink is just ahead of the latest gated one
+# From its inverter the ungated tree comes up to 0.4 ns ahead of the gated trees, which hold three
+# quarters of the sinks and set the insertion, and its SRAM leaves would then set the skew. The
+# delay stands halfway between the switch and the tree's root, so that it drives half of the long
+# wire there in place of the root inverter.
+set core_sinks {}
+foreach inst [clock_sinks [[[$block findInst $core_root] findITerm Y] getNet]] {
+    dict set core_sinks [$inst getName] 1
+}
+proc core_gap {} {
+    global core_sinks
+    set core_latest -1.0e9
+    set other_latest -1.0e9
+    unset_timing_derate
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1.0e6} {
+            continue
+        }
+        if {[dict exists $core_sinks [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]]} {
+            set core_latest [expr {max($core_latest, $arrival)}]
+        } elseif {![string match spare_* [get_full_name $pin]]} {
+            set other_latest [expr {max($other_latest, $arrival)}]
+        }
+    }
+    apply_derates
+    return [expr {$other_latest - $core_latest}]
+}
+set core_box [[$block findInst $core_root] getBBox]
+set core_location [list [expr {([$root_box xCenter] + [$core_box xCenter]) / 2.0 / $dbu}] \
+                       [expr {([$root_box yCenter] + [$core_box yCenter]) / 2.0 / $dbu}]]
+set core_delays 0
+set core_gap [core_gap]
+puts [format "cts: ungated tree %.3f ns ahead of the gated trees" $core_gap]
+while {$core_delays < 4 && $core_gap > 0.1} {
+    set best ""
+    set best_gap $core_gap
+    foreach cell $core_delay_cells {
+        insert_buffer -buffer_cell $cell -load_pins [list $core_root/A] -buffer_name clk_core_tree_delay \
+            -net_name clk_core_tree_delay -location $core_location
+        estimate_parasitics -placement
+        set trial_gap [core_gap]
+        set inserted [[[[$block findInst $core_root] findITerm A] getNet] getFirstOutput]
+        if {$trial_gap >= 0.0 && $trial_gap < $best_gap - 0.02} {
+            set best $cell
+            set best_gap $trial_gap
+        }
+        remove_delay_cell [$inserted getInst]
+    }
+    if {$best eq ""} {
+        break
+    }
+    insert_buffer -buffer_cell $best -load_pins [list $core_root/A] -buffer_name clk_core_tree_delay \
+        -net_name clk_core_tree_delay -location $core_location
+    estimate_parasitics -placement
+    set core_gap [core_gap]
+    incr core_delays
+    puts [format "cts: %s ahead of the ungated tree, %.3f ns ahead of the gated trees" $best $core_gap]
 }
 detailed_placement
 estimate_parasitics -placement

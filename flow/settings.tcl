@@ -125,6 +125,10 @@ set cfg_delay_cells {
     sky130_fd_sc_hd__clkbuf_2
 }
 set cfg_delay_slew 0.8
+# Root of the ungated core tree and of the spare branch, and the delay cells ahead of the core tree,
+# clock buffers first since that delay also drives half of the wire to the tree
+set cts_core_root_cell sky130_fd_sc_hd__clkinv_16
+set core_delay_cells [concat sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 $cfg_delay_cells]
 set crossing_limit 0.6
 set hold_margin 0.10
 set setup_margin 0.0
