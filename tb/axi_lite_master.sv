@@ -74,11 +74,11 @@ module axi_lite_master
     errors++;
   endfunction
 
-  // Check that a response stays until it is taken
+  // Check that a response stays until it is taken, at each rising edge before the design moves
   bit bvalid_seen = 0;
   bit rvalid_seen = 0;
 
-  always @(negedge clk_cfg) begin
+  always @(posedge clk_cfg) begin
     if (bvalid_seen && axi_bvalid !== 1'b1) begin
       report("BVALID fell before BREADY");
     end

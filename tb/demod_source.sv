@@ -44,7 +44,8 @@ module demod_source (
   int     ack_delay_max;
   bit     ack_manual;
 
-  // state seen by the test
+  // state seen by the test, with an event on every change that a test waits for
+  event   progress;
   int     sample_pointer;
   int     bin_pointer;
   int     symbol_count;
@@ -62,6 +63,10 @@ module demod_source (
   int     sample_gap;
   int     bin_gap;
   bit     sample_phase;
+  bit     paused_before;
+  int     symbols_before;
+  bit     bin_before;
+  bit     samples_before;
 
   initial begin
     sample_enable = 0;
@@ -90,6 +95,10 @@ module demod_source (
     sample_gap = SLOW_SPACING;
     bin_gap = SLOW_SPACING;
     sample_phase = 0;
+    paused_before = 1;
+    symbols_before = 0;
+    bin_before = 0;
+    samples_before = 0;
     dem_slow_ack = 0;
     dem_sample_valid = 0;
     dem_sample_i = '0;
@@ -123,6 +132,10 @@ module demod_source (
 
   // Present words on the falling edge, half a cycle before the design takes them
   always @(negedge clk_dem) begin
+    paused_before = bins_paused;
+    symbols_before = symbol_count;
+    bin_before = dem_bin_valid;
+    samples_before = (sample_pointer < sample_length);
 
     // acknowledge the slow request, unless the test drives the acknowledge itself
     request_sync = request_meta;
@@ -200,6 +213,12 @@ module demod_source (
           bins_paused = 1;
         end
       end
+    end
+
+    // wake the tests that wait for a symbol, a pause, a first bin or the last sample
+    if (symbol_count != symbols_before || bins_paused != paused_before || (dem_bin_valid && !bin_before) ||
+        (samples_before && sample_pointer >= sample_length)) begin
+      -> progress;
     end
   end
 

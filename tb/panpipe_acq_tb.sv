@@ -167,6 +167,9 @@ module panpipe_acq_tb;
   );
 
   output_checker u_check (
+    .clk_pll             (clk_pll),
+    .clk_ref             (clk_ref),
+    .core_rst_n          (core_rst_n),
     .pll_cycles          (pll_cycles),
     .dem_mode            (dem_mode),
     .dem_guard           (dem_guard),
@@ -180,24 +183,9 @@ module panpipe_acq_tb;
     .dem_tmcc_valid      (dem_tmcc_valid),
     .dem_tmcc_update     (dem_tmcc_update),
     .dem_lock            (dem_lock),
-    .dem_alarm           (dem_alarm)
+    .dem_alarm           (dem_alarm),
+    .dem_slow_request    (dem_slow_request)
   );
-
-  // Judge the clk_core outputs while core_rst_n is low. clk_core stops at the fall, so none of
-  // them may change until the release.
-  realtime core_reset_fall = 0;
-
-  always @(negedge core_rst_n) begin
-    core_reset_fall = $realtime;
-  end
-
-  always @(dem_mode or dem_guard or dem_timing or dem_ffo or dem_ifo or dem_estimate_valid or dem_estimate_update or
-           dem_tmcc_info or dem_tmcc_error or dem_tmcc_valid or dem_tmcc_update or dem_lock or dem_alarm or
-           dem_slow_request) begin
-    if (u_check.armed && core_rst_n === 1'b0 && $realtime > core_reset_fall) begin
-      fail($sformatf("a clk_core output changed %0.3f ns after core_rst_n fell", $realtime - core_reset_fall));
-    end
-  end
 
   // Run state
   string       test_name;
@@ -364,19 +352,86 @@ module panpipe_acq_tb;
 
   // Waits
 
+  // Convert a time to ps through a real variable, which keeps its fraction
+  function automatic longint to_ps(input realtime time_ns);
+    real scaled;
+    scaled = $floor(time_ns * 1000.0 + 0.5);
+    return longint'(scaled);
+  endfunction
+
+  function automatic longint now_ps();
+    return to_ps($realtime);
+  endfunction
+
+  function automatic realtime delay_to(input longint time_ps);
+    return real'(time_ps - now_ps()) / 1000.0;
+  endfunction
+
+  // Wait until 1 ns after a rising edge of clk_ref or clk_dem. Both run free from their start,
+  // so their edges are computed, and the simulator keeps no trigger for them.
+  function automatic realtime delay_after_edges(input realtime start, input longint period_ps, input int cycles);
+    longint start_ps;
+    longint edge_ps;
+    start_ps = to_ps(start);
+    if (now_ps() < start_ps) begin
+      edge_ps = start_ps;
+    end else begin
+      edge_ps = start_ps + ((now_ps() - start_ps) / period_ps + 1) * period_ps;
+    end
+    edge_ps += longint'(cycles - 1) * period_ps;
+    return delay_to(edge_ps) + 1.0;
+  endfunction
+
   task automatic wait_ref(input int cycles);
-    repeat (cycles) @(posedge clk_ref);
-    #1.0;
+    #(delay_after_edges(ref_start, REF_PERIOD_PS, cycles));
   endtask
 
   task automatic wait_dem(input int cycles);
-    repeat (cycles) @(posedge clk_dem);
-    #1.0;
+    #(delay_after_edges(dem_start, DEM_PERIOD_PS, cycles));
   endtask
 
   task automatic wait_cfg(input int cycles);
     repeat (cycles) @(posedge clk_cfg);
     #1.0;
+  endtask
+
+  // Wait for the demodulator model, woken by its progress event. The bench waits on few
+  // distinct events, because the simulator looks at each of them in every step.
+  task automatic wait_symbols(input int count);
+    while (u_source.symbol_count < count) @(u_source.progress);
+  endtask
+
+  task automatic wait_paused();
+    while (!u_source.bins_paused) @(u_source.progress);
+  endtask
+
+  task automatic wait_tmcc_symbol(input int symbol);
+    while (u_source.tmcc_symbol != symbol) @(u_source.progress);
+  endtask
+
+  task automatic wait_frame_end(input int frame);
+    while (u_source.frame_end_cycles.size() <= frame) @(u_source.progress);
+  endtask
+
+  task automatic wait_samples_sent();
+    while (u_source.sample_pointer < u_source.sample_length) @(u_source.progress);
+  endtask
+
+  task automatic wait_first_bin();
+    while (dem_bin_valid !== 1'b1) @(u_source.progress);
+  endtask
+
+  // Poll the bin pointer, which changes in every cycle
+  task automatic wait_bin_pointer(input int pointer);
+    while (u_source.bin_pointer < pointer) begin
+      wait_dem(1);
+    end
+  endtask
+
+  task automatic wait_parked();
+    while (!pll_parked) begin
+      wait_ref(1);
+    end
   endtask
 
   // Register access
@@ -437,8 +492,7 @@ module panpipe_acq_tb;
     dem_rst_n = 0;
     axi_aresetn = 0;
     wait_ref(8);
-    @(posedge clk_dem);
-    #1.0;
+    wait_dem(1);
     dem_rst_n = 1;
     @(posedge clk_cfg);
     #1.0;
@@ -544,7 +598,7 @@ module panpipe_acq_tb;
   task automatic pause_streams();
     u_source.sample_enable = 0;
     u_source.bin_enable = 0;
-    wait (u_source.bins_paused);
+    wait_paused();
     wait_dem(64);
   endtask
 
@@ -553,7 +607,7 @@ module panpipe_acq_tb;
     u_source.sample_enable = 0;
     u_source.bin_enable = 0;
     u_source.halt = 1;
-    wait (u_source.bins_paused);
+    wait_paused();
     wait_dem(64);
     u_source.halt = 0;
   endtask
@@ -721,7 +775,7 @@ module panpipe_acq_tb;
     logic [31:0] metric;
     int          symbol;
     u_source.pause_request = 1;
-    wait (u_source.bins_paused);
+    wait_paused();
     u_source.base_origin = u_source.symbol_count;
     reg_write(ADDR_SEARCH, {15'h0, 1'b1, 4'h0, settings});
     release_source(stream_start);
@@ -780,9 +834,9 @@ module panpipe_acq_tb;
           $sformatf("TMCC sequence %s opens with %016b in B1 to B16, not a sync word", name, first_word));
 
     // the TMCC carriers move to the found offset two symbols after the search
-    wait (u_source.symbol_count >= tmcc_ready_symbol + 2);
+    wait_symbols(tmcc_ready_symbol + 2);
     u_source.pause_request = 1;
-    wait (u_source.bins_paused);
+    wait_paused();
     control_value[1] = 1;
     reg_write(ADDR_CONTROL, control_value);
     wait_cfg(8);
@@ -803,7 +857,7 @@ module panpipe_acq_tb;
     tmcc_record   record;
     int           decoded;
     logic [31:0]  status;
-    wait (u_source.frame_end_cycles.size() > frame);
+    wait_frame_end(frame);
     repeat (400) @(posedge clk_pll);
     #1.0;
     decoded = 0;
@@ -879,7 +933,7 @@ module panpipe_acq_tb;
     // stop clk_pll and clk_cfg in monitor
     switch_to_ref();
     pll_run = 0;
-    wait (pll_parked);
+    wait_parked();
 
     // restart 400 clk_pll cycles and 5 ns before the first bin, which comes on a clk_dem falling
     // edge at least 1 us after the restart
@@ -905,7 +959,7 @@ module panpipe_acq_tb;
     end
     u_source.pause_request = 0;
     if (stream_start > 0) begin
-      wait (dem_bin_valid === 1'b1);
+      wait_first_bin();
       check($realtime > stream_start - 0.0005 && $realtime < stream_start + 0.0005,
             $sformatf("timed search's first bin at %t, not at %t", $realtime, stream_start));
     end
@@ -951,20 +1005,20 @@ module panpipe_acq_tb;
     // acknowledge
     u_source.pause_request = 1;
     u_source.bin_enable = 1;
-    wait (u_source.bins_paused);
+    wait_paused();
     u_source.base_origin = u_source.symbol_count;
     reg_write(ADDR_SEARCH, {15'h0, 1'b1, 4'h0, settings});
     release_source(stream_start);
-    wait (u_source.symbol_count > u_source.base_origin);
+    wait_symbols(u_source.base_origin + 1);
     u_source.pause_request = 1;
     u_source.ack_manual = 1;
-    wait (u_source.bin_pointer >= u_source.fft_size / 2);
+    wait_bin_pointer(u_source.fft_size / 2);
     reg_write(ADDR_CLOCK_SELECT, 32'h0);
     for (int cycle = 0; cycle < 64 && dem_slow_request !== 1'b1; cycle++) begin
       wait_cfg(1);
     end
     check(dem_slow_request === 1'b1 && u_source.bins_paused == 0, "dem_slow_request not high before the pass's last bin");
-    wait (u_source.bins_paused);
+    wait_paused();
 
     // raise dem_slow_ack 1 ns after the edge 24 edges before the result is due
     while (pll_cycles < restart_edge + plain_edges - 24) begin
@@ -1065,14 +1119,14 @@ module panpipe_acq_tb;
     if (restart) begin
       reg_write(ADDR_SEARCH, SEARCH_RESET | 32'h0001_0000);
       symbol = u_source.symbol_count;
-      wait (u_source.symbol_count >= symbol + 2);
+      wait_symbols(symbol + 2);
       reg_read(ADDR_STATUS, status);
       check(status[STATUS_SEARCH_BUSY] && !status[STATUS_SEARCH_DONE],
             $sformatf("STATUS 0x%08h two symbols after SEARCH.start, expected busy", status));
     end
     frequency_search(12, expect_words[EXPECT_FLAGS][CASE_FIRST_SETTINGS +: 12], expect_words[EXPECT_IFO][7:0],
                      expect_words[EXPECT_METRIC], expect_words[EXPECT_METRIC_KNOWN][0]);
-    wait (u_source.sample_pointer >= u_source.sample_length);
+    wait_samples_sent();
     wait_dem(200);
     check_estimate_list(1, 0);
     check_estimate_registers();
@@ -1138,7 +1192,7 @@ module panpipe_acq_tb;
                          expect_words[EXPECT_SECOND_METRIC], expect_words[EXPECT_FLAGS][CASE_SECOND_METRIC_KNOWN]);
       end
       u_source.bin_enable = 0;
-      wait (u_source.sample_pointer >= u_source.sample_length);
+      wait_samples_sent();
       wait_dem(200);
       check_estimate_list(1, first);
       check_estimate_registers();
@@ -1328,7 +1382,9 @@ module panpipe_acq_tb;
         u_host.write(ADDR_CONTROL, control_value | 32'h0000_0002, dropped_response);
       end
       begin
-        wait (axi_bvalid === 1'b1);
+        if (axi_bvalid !== 1'b1) begin
+          @(posedge axi_bvalid);
+        end
         wait_cfg(3);
         axi_aresetn = 0;
         for (int cycle = 0; cycle < 3; cycle++) begin
@@ -1375,7 +1431,9 @@ module panpipe_acq_tb;
         u_host.write(ADDR_CLASS_ADDR, 32'h0000_00AA, held_response);
       end
       begin
-        wait (axi_bvalid === 1'b1);
+        if (axi_bvalid !== 1'b1) begin
+          @(posedge axi_bvalid);
+        end
         wait_cfg(2);
         core_rst_n = 0;
         wait_ref(4);
@@ -1421,8 +1479,7 @@ module panpipe_acq_tb;
       wait_ref(int'($urandom_range(40, 12)));
       wait_dem(int'($urandom_range(7, 0)));
       dem_rst_n = 0;
-      @(posedge clk_dem);
-      #1.0;
+      wait_dem(1);
       dem_rst_n = 1;
     end
     wait_ref(60);
@@ -1559,7 +1616,9 @@ module panpipe_acq_tb;
     intake_baseline();
     reg_read_expect(ADDR_FLAGS, 32'h0, 32'hFFFF_FFFF);
     switch_to_ref();
-    wait (dem_slow_ack === 1'b1);
+    while (dem_slow_ack !== 1'b1) begin
+      wait_dem(1);
+    end
     u_source.overrun = 1;
     resume_streams(1);
     wait_ref(200);
@@ -1590,29 +1649,162 @@ module panpipe_acq_tb;
     reg_read_expect(ADDR_FLAGS, 32'h0, 32'hFFFF_FFFF);
   endtask
 
+  // Standby in monitor
+
+  // Watch TMCC on clk_ref with clk_pll, clk_cfg and the host stopped, and the demodulator at the
+  // standby rate. The window between the two FIGURE lines gives the activity for power in monitor.
+  task automatic run_standby();
+    logic [31:0] cycles_before;
+    logic [31:0] cycles_after;
+    logic [31:0] writes_before;
+    logic [31:0] writes_after;
+    logic [31:0] bins_taken_before;
+    logic [31:0] bin_waits_before;
+    logic [31:0] samples_taken_before;
+    logic [31:0] sample_waits_before;
+    logic [31:0] bins_taken_after;
+    logic [31:0] bin_waits_after;
+    logic [31:0] samples_taken_after;
+    logic [31:0] sample_waits_after;
+    logic [31:0] status;
+    int          writes_okay;
+    longint      pll_before;
+    realtime     time_before;
+    longint      window_from_ns;
+    longint      window_to_ns;
+    longint      bins_from;
+    longint      samples_from;
+    int          symbol_from;
+    longint      window_bins;
+    longint      window_samples;
+    longint      window_cycles;
+    longint      most_edges;
+
+    // find the integer offset, which places the TMCC carriers
+    load_case("m1g2", 1);
+    apply_resets();
+    bring_up();
+    control_value = {28'h0, expect_words[EXPECT_MODE][1:0], 2'b00};
+    reg_write(ADDR_CONTROL, control_value);
+    load_class(int'(expect_words[EXPECT_MODE]), int'($signed(expect_words[EXPECT_IFO][7:0])));
+    u_source.pause_request = 1;
+    resume_streams(0);
+    frequency_search(12, expect_words[EXPECT_FLAGS][CASE_FIRST_SETTINGS +: 12], expect_words[EXPECT_IFO][7:0],
+                     expect_words[EXPECT_METRIC], expect_words[EXPECT_METRIC_KNOWN][0]);
+
+    // enable the decoder, with the bins paused on a symbol boundary once the offset applies
+    require_file({cases, "/expect_tmcc_short.hex"});
+    require_file({cases, "/tmcc_short.hex"});
+    $readmemh({cases, "/expect_tmcc_short.hex"}, tmcc_expect);
+    u_source.load_tmcc({cases, "/tmcc_short.hex"}, int'(tmcc_expect[1]), 0);
+    wait_symbols(tmcc_ready_symbol + 2);
+    u_source.pause_request = 1;
+    wait_paused();
+    control_value[1] = 1;
+    reg_write(ADDR_CONTROL, control_value);
+    wait_dem(64);
+
+    // note the counters at this quiet point
+    intake_baseline();
+    reg_read(ADDR_CORE_CYCLES, cycles_before);
+    reg_read(ADDR_BINS_TAKEN, bins_taken_before);
+    reg_read(ADDR_BIN_WAIT_CYCLES, bin_waits_before);
+    reg_read(ADDR_SAMPLES_TAKEN, samples_taken_before);
+    reg_read(ADDR_SAMPLE_WAIT_CYCLES, sample_waits_before);
+    reg_read(ADDR_WRITES_ACCEPTED, writes_before);
+    writes_okay = u_host.writes_okay;
+    pll_before = pll_cycles;
+    time_before = $realtime;
+
+    // start the TMCC frames and the samples, then move the core to clk_ref
+    u_source.tmcc_symbol = 0;
+    u_source.tmcc_overlay = 1;
+    u_source.sample_enable = 1;
+    u_source.pause_request = 0;
+    switch_to_ref();
+    check(dem_slow_ack === 1'b1, "dem_slow_ack low after the switch to clk_ref");
+
+    // stop clk_pll and clk_cfg, with the host idle
+    pll_run = 0;
+    wait_parked();
+    wait_ref(8);
+    $display("%t clk_pll and clk_cfg stopped, TMCC symbol %0d", $realtime, u_source.tmcc_symbol);
+
+    // the window, whole ns of simulated time at both ends
+    window_from_ns = longint'($ceil($realtime));
+    #(real'(window_from_ns) - $realtime);
+    $display("FIGURE standby_from_ns %0d", window_from_ns);
+    bins_from = u_source.bins_offered;
+    samples_from = u_source.samples_offered;
+    symbol_from = u_source.tmcc_symbol;
+    #(STANDBY_WINDOW_NS);
+    window_to_ns = window_from_ns + longint'(STANDBY_WINDOW_NS);
+    $display("FIGURE standby_to_ns %0d", window_to_ns);
+    window_bins = u_source.bins_offered - bins_from;
+    window_samples = u_source.samples_offered - samples_from;
+    window_cycles = longint'(STANDBY_WINDOW_NS / DEM_PERIOD_NS);
+    $display("%t standby window of %0d ns: %0d bins and %0d samples, TMCC symbol %0d", $realtime,
+             window_to_ns - window_from_ns, window_bins, window_samples, u_source.tmcc_symbol);
+    check(window_bins >= window_cycles / 8 - 1 && window_bins <= window_cycles / 8 + 1 &&
+          window_samples >= window_cycles / 8 - 1 && window_samples <= window_cycles / 8 + 1,
+          $sformatf("%0d bins and %0d samples in %0d clk_dem cycles, expected one in eight", window_bins,
+                    window_samples, window_cycles));
+    check(pll_parked && dem_slow_request === 1'b1 && dem_slow_ack === 1'b1,
+          "the window did not stay in monitor with clk_pll stopped");
+    check(u_source.tmcc_symbol - symbol_from >= 3, $sformatf("%0d TMCC symbols ended in the window",
+                                                             u_source.tmcc_symbol - symbol_from));
+    check(dem_lock === 1'b0 && u_check.frames.size() == 0, "frame sync or a TMCC update in the search for sync");
+
+    // restart the PLL and return to clk_pll
+    pll_run = 1;
+    wait_cfg(2);
+    switch_to_pll();
+    wait_slow_release(400);
+    pause_streams();
+    intake_check("standby", 0, 1);
+
+    // the counters over the stretch: every host write, and the core running from clk_ref
+    reg_read(ADDR_CORE_CYCLES, cycles_after);
+    reg_read(ADDR_BINS_TAKEN, bins_taken_after);
+    reg_read(ADDR_BIN_WAIT_CYCLES, bin_waits_after);
+    reg_read(ADDR_SAMPLES_TAKEN, samples_taken_after);
+    reg_read(ADDR_SAMPLE_WAIT_CYCLES, sample_waits_after);
+    reg_read(ADDR_WRITES_ACCEPTED, writes_after);
+    most_edges = (pll_cycles - pll_before) + longint'(($realtime - time_before) / REF_PERIOD_NS) + 1;
+    $display("%t CORE_CYCLES rose by %0d, at least %0d in the window and at most %0d edges in all", $realtime,
+             cycles_after - cycles_before, longint'(STANDBY_WINDOW_NS / REF_PERIOD_NS), most_edges);
+    check(longint'(cycles_after - cycles_before) >= longint'(STANDBY_WINDOW_NS / REF_PERIOD_NS) &&
+          longint'(cycles_after - cycles_before) <= most_edges,
+          $sformatf("CORE_CYCLES rose by %0d over a standby window of %0d clk_ref cycles", cycles_after - cycles_before,
+                    longint'(STANDBY_WINDOW_NS / REF_PERIOD_NS)));
+    check(writes_after - writes_before == 32'(u_host.writes_okay - writes_okay),
+          $sformatf("WRITES_ACCEPTED rose by %0d over %0d OKAY writes", writes_after - writes_before,
+                    u_host.writes_okay - writes_okay));
+    check(bin_waits_after - bin_waits_before == bins_taken_after - bins_taken_before,
+          $sformatf("%0d bins taken in %0d waiting cycles", bins_taken_after - bins_taken_before,
+                    bin_waits_after - bin_waits_before));
+    check(sample_waits_after - sample_waits_before <= 2 * (samples_taken_after - samples_taken_before),
+          $sformatf("%0d samples taken in %0d waiting cycles", samples_taken_after - samples_taken_before,
+                    sample_waits_after - sample_waits_before));
+
+    // the decoder is still searching for sync, as the model gives for the first frame
+    check(u_source.tmcc_symbol < TMCC_LEAD_SYMBOLS,
+          $sformatf("%0d TMCC symbols sent, expected a part of the first frame", u_source.tmcc_symbol));
+    check(u_check.frames.size() == int'(frame_word(0, TMCC_DECODED)),
+          $sformatf("%0d TMCC updates, the model gives %0d", u_check.frames.size(), frame_word(0, TMCC_DECODED)));
+    check(dem_lock === frame_word(0, TMCC_FLAGS)[FLAG_LOCK] && dem_alarm === frame_word(0, TMCC_FLAGS)[FLAG_ALARM] &&
+          dem_tmcc_valid === 1'b0,
+          $sformatf("dem_lock %b, dem_alarm %b and dem_tmcc_valid %b in the search for sync", dem_lock, dem_alarm,
+                    dem_tmcc_valid));
+    reg_read(ADDR_TMCC_STATUS, status);
+    check(status[15:8] == frame_word(0, TMCC_COUNT)[7:0] && status[2:0] == 3'b000,
+          $sformatf("TMCC_STATUS 0x%08h in the search for sync", status));
+    reg_read_expect(ADDR_STATUS, 32'h0000_0004, 32'h0000_00FF);
+    reg_read_expect(ADDR_FLAGS, 32'h0, 32'hFFFF_FFFF);
+    check_estimate_registers();
+  endtask
+
   // Alarm-seen flag
-
-  // Time of the last fall of dem_alarm
-  realtime alarm_fall_time = 0;
-
-  always @(negedge dem_alarm) begin
-    alarm_fall_time = $realtime;
-  end
-
-  // Convert a time to ps through a real variable, which keeps its fraction
-  function automatic longint to_ps(input realtime time_ns);
-    real scaled;
-    scaled = $floor(time_ns * 1000.0 + 0.5);
-    return longint'(scaled);
-  endfunction
-
-  function automatic longint now_ps();
-    return to_ps($realtime);
-  endfunction
-
-  function automatic realtime delay_to(input longint time_ps);
-    return real'(time_ps - now_ps()) / 1000.0;
-  endfunction
 
   function automatic longint greatest_divisor(input longint first, input longint second);
     longint rest;
@@ -1624,14 +1816,15 @@ module panpipe_acq_tb;
     return first;
   endfunction
 
-  // Wait for dem_alarm to reach a level, looking at each change and once a symbol
+  // Wait for dem_alarm to reach a level as the output checker samples it, which also gives the
+  // edge on which it changed
   task automatic wait_alarm(input logic level, input realtime limit_ns, input string what);
     realtime start;
     start = $realtime;
-    while (dem_alarm !== level && $realtime - start < limit_ns) begin
-      @(u_source.symbol_count or dem_alarm);
+    while (u_check.alarm_level !== level && $realtime - start < limit_ns) begin
+      wait_dem(1);
     end
-    check(dem_alarm === level, $sformatf("dem_alarm not %b within %0.0f ns %s", level, limit_ns, what));
+    check(u_check.alarm_level === level, $sformatf("dem_alarm not %b within %0.0f ns %s", level, limit_ns, what));
   endtask
 
   // Follow FLAGS[2] over four TMCC frames. The first gives the sync word, the second raises
@@ -1681,9 +1874,9 @@ module panpipe_acq_tb;
       u_source.tmcc_memory[2 * frame_symbols + symbol] = u_source.tmcc_memory[symbol];
     end
     u_source.tmcc_length = 4 * frame_symbols;
-    wait (u_source.symbol_count >= tmcc_ready_symbol + 2);
+    wait_symbols(tmcc_ready_symbol + 2);
     u_source.pause_request = 1;
-    wait (u_source.bins_paused);
+    wait_paused();
     control_value[1] = 1;
     reg_write(ADDR_CONTROL, control_value);
     wait_cfg(8);
@@ -1693,13 +1886,13 @@ module panpipe_acq_tb;
     $display("%t TMCC frames started: %0d symbols", $realtime, u_source.tmcc_length);
 
     // start the last symbol of the second frame on a chosen clk_dem edge and time the alarm
-    wait (u_source.tmcc_symbol == 2 * frame_symbols - 2);
+    wait_tmcc_symbol(2 * frame_symbols - 2);
     u_source.pause_request = 1;
-    wait (u_source.bins_paused);
+    wait_paused();
     release_ps = first_negedge_ps + ((now_ps() + 1_000_000 - first_negedge_ps) / dem_ps + 1) * dem_ps;
     release_source(real'(release_ps) / 1000.0);
     wait_alarm(1'b1, 100_000.0, "after the second frame");
-    rise_ps = now_ps();
+    rise_ps = to_ps(u_check.alarm_change_time);
     latency_ps = rise_ps - release_ps;
     check((rise_ps - pll_start_ps) % pll_ps == 0, "dem_alarm rose off the clk_pll edges");
     $display("%t dem_alarm rose %0d ps after the last symbol started", $realtime, latency_ps);
@@ -1708,12 +1901,12 @@ module panpipe_acq_tb;
 
     // restart clk_pll on its own edges, with clk_cfg rising on those of the parity of the alarm's
     // edge, because a write takes effect only on a clk_cfg edge
-    wait (u_source.tmcc_symbol == 3 * frame_symbols - 2);
+    wait_tmcc_symbol(3 * frame_symbols - 2);
     u_source.pause_request = 1;
-    wait (u_source.bins_paused);
+    wait_paused();
     switch_to_ref();
     pll_run = 0;
-    wait (pll_parked);
+    wait_parked();
     restart_ps = pll_start_ps + ((now_ps() - pll_start_ps) / pll_ps + 2) * pll_ps;
     if (((restart_ps - rise_ps) / pll_ps) % 2 != 0) begin
       restart_ps += pll_ps;
@@ -1733,8 +1926,9 @@ module panpipe_acq_tb;
           "the clear cannot start 1 ns after a clk_cfg edge");
     u_host.no_align = 1;
     reg_write(ADDR_FLAGS, 32'h4);
-    check(dem_alarm === 1'b0 && to_ps(alarm_fall_time) == fall_ps,
-          $sformatf("dem_alarm fell at %0d ps, the clear was timed for %0d ps", to_ps(alarm_fall_time), fall_ps));
+    check(dem_alarm === 1'b0 && u_check.alarm_level === 1'b0 && to_ps(u_check.alarm_change_time) == fall_ps,
+          $sformatf("dem_alarm fell at %0d ps, the clear was timed for %0d ps", to_ps(u_check.alarm_change_time),
+                    fall_ps));
     $display("%t a clear met the last cycle of dem_alarm", $realtime);
 
     // the flag holds after dem_alarm falls, and only a write of 1 with byte 0 clears it
@@ -1749,8 +1943,8 @@ module panpipe_acq_tb;
     reg_read_expect(ADDR_FLAGS, 32'h0, 32'hFFFF_FFFF);
 
     // switch to clk_ref in the last symbol of the fourth frame, so that its alarm rises in monitor
-    wait (u_source.tmcc_symbol == 4 * frame_symbols - 1);
-    wait (u_source.bin_pointer >= 1792);
+    wait_tmcc_symbol(4 * frame_symbols - 1);
+    wait_bin_pointer(1792);
     check(dem_alarm === 1'b0, "dem_alarm set before the fourth frame ended");
     switch_to_ref();
     check(dem_alarm === 1'b0, "dem_alarm rose before clk_core ran from clk_ref");
@@ -1798,6 +1992,7 @@ module panpipe_acq_tb;
       "switchover": run_switchover();
       "overflow": run_overflow();
       "alarm_seen": run_alarm_seen();
+      "standby": run_standby();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cfg(8);

@@ -48,6 +48,11 @@ package panpipe_bench_pkg;
   // fixed clocks of the specification
   localparam real REF_PERIOD_NS = 41.666;
   localparam real DEM_PERIOD_NS = 15.380;
+  localparam longint REF_PERIOD_PS = 41666;
+  localparam longint DEM_PERIOD_PS = 15380;
+
+  // the power window of the standby run: four symbols of mode 1 at one bin in eight clk_dem cycles
+  localparam real STANDBY_WINDOW_NS = 1_008_000.0;
 
 
   // expectation file words of an acquisition case
