@@ -174,3 +174,10 @@ signoff-run:
 standby-signoff-run:
 	signoff run $(STANDBY_CONFIG) -j $(SIGNOFF_JOBS) -D layout=$(basename $(firstword $(FINAL_LAYOUT))) \
 	    --out $(STANDBY_SIGNOFF) $(SIGNOFF_ARGS)
+
+# Standby power by unit and by class from the standby run's per-instance figures, with the leakage at
+# ss and ff on the same activity
+.PHONY: standby-power
+standby-power: $(KIT_VIEWS)
+	python3 tests/records/standby_power.py --signoff $(STANDBY_SIGNOFF) --run "$(RECORD_RUN)" \
+	    --work build/standby_power --out build/standby_power/standby_power.rst
