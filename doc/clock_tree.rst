@@ -6,7 +6,9 @@ Clock tree
 Structure
 ---------
 
-Each pin drives its leg gate in the switch through a trunk of two clock inverters, one at the pin and one halfway, over about 1.06 mm. The leg gates are four-drive clock gates, and their outputs meet in a NOR gate followed by the root inverter. The root net carries the two search units' clock gates, each placed at the middle of the registers that it clocks, and the root buffer of the ungated tree. The tree builder builds the trees below these three cells from clock inverters, with leaf clusters of up to 64 sinks. Each SRAM's ``clk0`` has a leaf of its own on the branch that clocks its address registers. The ``clk_cfg`` tree starts at its own pin and is delayed by clock buffers behind its test mux until it meets ``clk_core`` at the crossing registers.
+Each pin drives its leg gate in the switch through a trunk of two clock inverters, one at the pin and one halfway, over about 1.06 mm. The leg gates are four-drive clock gates, and their outputs meet in a NOR gate followed by the root inverter. The root net carries the two search units' clock gates, each placed at the middle of the registers that it clocks, the root of the spare flip-flops' branch, and a clock buffer halfway to the root inverter of the ungated tree. The tree builder builds the trees below these cells from clock inverters, with leaf clusters of up to 64 sinks.
+
+The ungated tree and the spare branch grow from a clock inverter. Below a clock buffer the tree builder added an inverter of fanout one to keep the polarity, so the far west branch to the class table and the register file took three stages, 0.61 ns, before its first fork. From an inverter the ungated tree is about 0.44 ns faster than the gated trees, which hold three quarters of the sinks and set the insertion, so the flow delays it again until its latest sink is just ahead of the latest gated sink. The delay is a clock buffer halfway between the switch and the ungated tree's root, where it also drives half of the long wire. Each SRAM's ``clk0`` has a leaf of its own on the branch that clocks its address registers. The ``clk_cfg`` tree starts at its own pin and is delayed by clock buffers behind its test mux until it meets ``clk_core`` at the crossing registers.
 
 Results
 -------

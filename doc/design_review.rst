@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by reads that had no part in writing it. Each finding below came with a failing case, and the plan was fixed for each. A second read of the plan later gave the cases S1 to S6, and a read of the plan for spare cells and the metal-only change of release 1.2 gave E1 to E5. The last column names the test or run that covers each finding. A run that has not been made yet says so.
+The plan was reviewed against the requirements before any design work, by reads that had no part in writing it. Each finding below came with a failing case, and the plan was fixed for each. A second read of the plan later gave the cases S1 to S6, and a read of the plan for spare cells and the metal-only change of release 1.2 gave E1 to E5. A read of the plan for revision B and standby power gave four more, which are listed in a table of their own below as B-S1 to B-S4, to keep them apart from the S1 to S6 above. The last column names the test or run that covers each finding. A run that has not been made yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,36 @@ The plan was reviewed against the requirements before any design work, by reads 
      - serious
      - The spare flip-flops hang on a branch of their own from the root net, balanced to the mean of the other sinks by delay cells at its root where needed.
      - Clock report of run 14: the spares among the sinks at 3.22 to 3.33 ns, the latest sink at 3.36 ns.
+
+Revision B and standby power
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - B-S1
+     - Standby limits that added a fixed 1.6 mW to each of the seven SRAMs, whatever each one does, would make 11.2 mW of the standby figure constant, 3.2 mW of it on the gated history SRAMs, against a clock tree of 17.1 mW at 75 MHz with every unit running. No change to the SRAMs could then move it.
+     - serious
+     - The standby limits take SRAM power from the Liberty and the activity alone, and the 5 mW static-drop load stays in the acquisition limits. The standby power breakdown gives each SRAM's access rate in standby and the figure that the requirements' 5 mW at 75 MHz gives at that rate.
+     - ``power`` of the standby configuration and ``tests/records/standby_power.py`` in run 17.
+   * - B-S2
+     - After the fold, fault patches that name the change's copy of ``register_file.sv`` do not apply, and a bench without the ``alarm_seen`` run catches none of them: 0 of 4.
+     - serious
+     - The fold brings the bench's list of runs in ``design.json`` along, and the patches are rewritten for the sources' paths.
+     - ``faults`` of the block's configuration, 4 of 4, in run 17.
+   * - B-S3
+     - The sign-off set of runs took 55 to 57 s with ``alarm_seen`` against the bench check's 40 s, and the standby run adds more. Gate-level runs and every mutant repeat the set, and once the testbench is locked no run can be shortened.
+     - serious
+     - Before the lock, the sign-off set is brought under 40 s with every check of every run kept.
+     - ``bench`` time in run 17; the testbench's table of runs and checks.
+   * - B-S4
+     - The insertion aim of 3.35 ns was below every tree of this floorplan: the best tree of the trials in run 09 gave 3.359 ns from ``clk_ref``, the far west branch takes about 2.1 ns and the trunk and switch 1.24 ns, and the tree builder's result moved by 0.07 to 0.4 ns between nearly equal netlists.
+     - serious
+     - The tree's structure at that branch is changed (wire layers and widths, the trunk's buffers, or the place of the far sinks), each attempt is reported, the best figure stands after three attempts, and no figure may be worse than 3.47 ns.
+     - Clock report at three corners and ``clocks`` in run 17; the attempts in the run record.

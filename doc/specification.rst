@@ -218,7 +218,7 @@ The outline is a 1.25:1 rectangle less a square keep-out at its northeast corner
 
 The clock sets the floorplan. ``clk_pll`` enters near (2.1, 2.14) mm and ``clk_ref`` on the south edge, and ``clk_core`` may take at most 3.5 ns from either pin through the switch to any sink. A buffered clock wire costs about 0.4 to 0.55 ns per mm at ss, the switch about 0.6 ns, and the unit clock gates and leaf levels about 1.2 ns. With the switch near (1.6, 1.1) mm the path from ``clk_pll`` has 1.5 mm of trunk (0.7 ns), the switch (0.6 ns), at most 1.4 mm of tree to the farthest sink (0.65 ns) and 1.2 ns of gates and leaves, 3.15 ns in all, which leaves 0.35 ns. From ``clk_ref``, 1.1 mm below the switch, the total is about 2.95 ns. Every ``clk_core`` sink (flops, clock gates and the SRAMs' ``clk0`` pins) therefore lies within about 1.4 mm of the switch, and the west strip holds only ``clk_dem`` logic.
 
-The two search-unit clock gates clock three quarters of the ``clk_core`` sinks, so their branches set the insertion. In the layout each gate stands in the middle of its registers and hangs directly on the root net, and the ungated part of the tree keeps a root buffer of its own, which brings its branches close to the gated ones. Port 1 of each SRAM has its clock held low, so that only ``clk0`` joins the tree. Each pin reaches its leg gate through two clock inverters, one at the pin and one halfway, and the leg gates are four-drive cells, so that the gate sees a sharp edge. On the signed-off layout the worst insertion from ``clk_ref`` at ss splits into 0.48 ns from the pin to the leg gate, 0.76 ns through the switch and 2.12 ns from the root inverter to the latest sink, 3.36 ns in all. The clock tree page gives the figures at each corner.
+The two search-unit clock gates clock three quarters of the ``clk_core`` sinks, so their branches set the insertion. In the layout each gate stands in the middle of its registers and hangs directly on the root net, and the ungated part of the tree grows from a clock inverter of its own behind a clock buffer halfway from the root, which brings its latest branch just ahead of the gated ones. Port 1 of each SRAM has its clock held low, so that only ``clk0`` joins the tree. Each pin reaches its leg gate through two clock inverters, one at the pin and one halfway, and the leg gates are four-drive cells, so that the gate sees a sharp edge. On the signed-off layout the worst insertion from ``clk_ref`` at ss splits into 0.48 ns from the pin to the leg gate, 0.76 ns through the switch and 2.12 ns from the root inverter to the latest sink, 3.36 ns in all. The clock tree page gives the figures at each corner.
 
 ::
 
