@@ -15,19 +15,3 @@ panpipe_acq,setup_slack_ns,1.27939
 panpipe_acq,synth_cells,35840
 panpipe_acq,timed_endpoints,118702
 panpipe_acq,wire_length_um,2.13415e+06
-panpipe_acq-alarm,bench_bins_per_core_cycle,1
-panpipe_acq-alarm,bench_samples_per_core_cycle,1
-panpipe_acq-alarm,bench_tmcc_latency_cycles,207
-panpipe_acq-alarm,cell_area_um2,677930
-panpipe_acq-alarm,core_area_um2,5.70654e+06
-panpipe_acq-alarm,die_area_um2,5.75931e+06
-panpipe_acq-alarm,excepted_endpoints,558
-panpipe_acq-alarm,exceptions,35
-panpipe_acq-alarm,hold_slack_ns,0.100272
-panpipe_acq-alarm,max_delays_ns,55.379
-panpipe_acq-alarm,period_ns,13.333
-panpipe_acq-alarm,power_mw,117.728
-panpipe_acq-alarm,setup_slack_ns,1.27939
-panpipe_acq-alarm,synth_cells,36153
-panpipe_acq-alarm,timed_endpoints,118709
-panpipe_acq-alarm,wire_length_um,2.13819e+06
