@@ -401,9 +401,7 @@ estimate_parasitics -placement
 
 # Delay the ungated tree until its latest sink is just ahead of the latest gated one
 # From its inverter the ungated tree comes up to 0.4 ns ahead of the gated trees, which hold three
-# quarters of the sinks and set the insertion, and its SRAM leaves would then set the skew. The
-# delay stands halfway between the switch and the tree's root, so that it drives half of the long
-# wire there in place of the root inverter.
+# quarters of the sinks and set the insertion, and its SRAM leaves would then set the skew.
 set core_sinks {}
 foreach inst [clock_sinks [[[$block findInst $core_root] findITerm Y] getNet]] {
     dict set core_sinks [$inst getName] 1
@@ -428,35 +426,44 @@ proc core_gap {} {
     return [expr {$other_latest - $core_latest}]
 }
 set core_box [[$block findInst $core_root] getBBox]
-set core_location [list [expr {([$root_box xCenter] + [$core_box xCenter]) / 2.0 / $dbu}] \
-                       [expr {([$root_box yCenter] + [$core_box yCenter]) / 2.0 / $dbu}]]
+set core_locations [list \
+    [list [expr {([$root_box xCenter] + [$core_box xCenter]) / 2.0 / $dbu}] \
+          [expr {([$root_box yCenter] + [$core_box yCenter]) / 2.0 / $dbu}]] \
+    [list [expr {[$core_box xCenter] / double($dbu)}] [expr {[$core_box yCenter] / double($dbu)}]]]
 set core_delays 0
 set core_gap [core_gap]
 puts [format "cts: ungated tree %.3f ns ahead of the gated trees" $core_gap]
+
+# Try each cell halfway between the switch and the tree's root and beside the root. Halfway it also
+# drives half of the long wire in place of the root inverter, which can bring the tree earlier.
 while {$core_delays < 4 && $core_gap > 0.1} {
     set best ""
     set best_gap $core_gap
-    foreach cell $core_delay_cells {
-        insert_buffer -buffer_cell $cell -load_pins [list $core_root/A] -buffer_name clk_core_tree_delay \
-            -net_name clk_core_tree_delay -location $core_location
-        estimate_parasitics -placement
-        set trial_gap [core_gap]
-        set inserted [[[[$block findInst $core_root] findITerm A] getNet] getFirstOutput]
-        if {$trial_gap >= 0.0 && $trial_gap < $best_gap - 0.02} {
-            set best $cell
-            set best_gap $trial_gap
+    foreach location $core_locations {
+        foreach cell $core_delay_cells {
+            insert_buffer -buffer_cell $cell -load_pins [list $core_root/A] -buffer_name clk_core_tree_delay \
+                -net_name clk_core_tree_delay -location $location
+            estimate_parasitics -placement
+            set trial_gap [core_gap]
+            set inserted [[[[$block findInst $core_root] findITerm A] getNet] getFirstOutput]
+            if {$trial_gap >= 0.0 && $trial_gap < $best_gap - 0.02} {
+                set best [list $cell $location]
+                set best_gap $trial_gap
+            }
+            remove_delay_cell [$inserted getInst]
         }
-        remove_delay_cell [$inserted getInst]
     }
     if {$best eq ""} {
         break
     }
-    insert_buffer -buffer_cell $best -load_pins [list $core_root/A] -buffer_name clk_core_tree_delay \
-        -net_name clk_core_tree_delay -location $core_location
+    lassign $best cell location
+    insert_buffer -buffer_cell $cell -load_pins [list $core_root/A] -buffer_name clk_core_tree_delay \
+        -net_name clk_core_tree_delay -location $location
     estimate_parasitics -placement
     set core_gap [core_gap]
     incr core_delays
-    puts [format "cts: %s ahead of the ungated tree, %.3f ns ahead of the gated trees" $best $core_gap]
+    puts [format "cts: %s at (%.0f, %.0f) ahead of the ungated tree, %.3f ns ahead of the gated trees" \
+        $cell {*}$location $core_gap]
 }
 detailed_placement
 estimate_parasitics -placement

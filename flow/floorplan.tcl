@@ -35,6 +35,11 @@ set margin_x [expr {$core_margin_sites * $site_width}]
 set margin_y [expr {$core_margin_rows * $row_height}]
 set sites [expr {round(($width - 2 * $margin_x) / $site_width)}]
 set rows [expr {round(($height - 2 * $margin_y) / $row_height)}]
+
+# Hold the outline of the RTL freeze
+puts "floorplan: the netlist's area gives $sites sites by $rows rows, held at $outline_sites by $outline_rows"
+set sites $outline_sites
+set rows $outline_rows
 set width [expr {$sites * $site_width + 2 * $margin_x}]
 set height [expr {$rows * $row_height + 2 * $margin_y}]
 set keepout [expr {round($keepout_fraction * $width / $site_width) * $site_width}]

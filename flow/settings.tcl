@@ -43,6 +43,9 @@ set aspect 1.25
 set keepout_fraction 0.20
 set core_margin_rows 2
 set core_margin_sites 12
+# Outline held at the RTL freeze, 2,683.64 x 2,146.08 um, which the chip's floorplan has taken
+set outline_sites 5810
+set outline_rows 785
 set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 
