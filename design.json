@@ -100,7 +100,6 @@
       "+test=resets",
       "+test=switchover",
       "+test=overflow",
-      "+test=alarm_seen",
       "+test=standby"
     ],
     "timescale": "1ns/1ps"

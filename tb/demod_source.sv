@@ -55,6 +55,7 @@ module demod_source (
   longint samples_offered;
   longint bins_offered;
   longint frame_end_cycles [$];
+  realtime last_symbol_starts [$];
 
   // request synchronizer and acknowledge delay
   bit     request_meta;
@@ -191,6 +192,9 @@ module demod_source (
       word = bin_memory[((symbol_count - base_origin) % BASE_SYMBOLS) * fft_size + bin_pointer];
       if (tmcc_overlay && tmcc_carrier[bin_pointer] && tmcc_symbol < tmcc_length && tmcc_memory[tmcc_symbol][0]) begin
         word = {12'(-$signed(word[23:12])), 12'(-$signed(word[11:0]))};
+      end
+      if (bin_pointer == 0 && tmcc_overlay && tmcc_symbol < tmcc_length && tmcc_memory[tmcc_symbol][1]) begin
+        last_symbol_starts.push_back($realtime);
       end
       dem_bin_valid = 1;
       {dem_bin_i, dem_bin_q} = word;

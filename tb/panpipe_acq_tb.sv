@@ -250,7 +250,7 @@ module panpipe_acq_tb;
       pll_period = 13.333;
     end
     if (!$value$plusargs("timeout_us=%d", limit_us)) begin
-      limit_us = (test_name == "tmcc") ? 55000 : (test_name == "workload") ? 45000 : (test_name == "alarm_seen") ? 32000 : 8000;
+      limit_us = (test_name == "tmcc") ? 55000 : (test_name == "workload") ? 52000 : 8000;
     end
     void'($urandom(seed));
     pll_high = $floor(pll_period * 500.0 + 0.5) / 1000.0;
@@ -843,6 +843,7 @@ module panpipe_acq_tb;
     u_source.tmcc_symbol = 0;
     u_source.tmcc_overlay = 1;
     u_source.frame_end_cycles.delete();
+    u_source.last_symbol_starts.delete();
     u_source.pause_request = 0;
     $display("%t TMCC sequence %s started: a lead-in frame and %0d frames", $realtime, name, tmcc_expect[0]);
   endtask
@@ -1063,13 +1064,16 @@ module panpipe_acq_tb;
 
   // Runs
 
-  task automatic run_workload();
+  task automatic run_workload(input bit alarm_frames);
     logic [31:0] bins_taken;
     logic [31:0] bin_waits;
     logic [31:0] samples_taken;
     logic [31:0] sample_waits;
     longint      latency;
     int          seen;
+    longint      rise_ps;
+    longint      latency_ps;
+    longint      window_to_ns;
     start_acquisition("m1g2", 1);
     wait_estimate(1, 2_000_000.0);
     if (u_check.estimates.size() > 0) begin
@@ -1079,11 +1083,20 @@ module panpipe_acq_tb;
     frequency_search(12, expect_words[EXPECT_FLAGS][CASE_FIRST_SETTINGS +: 12], expect_words[EXPECT_IFO][7:0],
                      expect_words[EXPECT_METRIC], expect_words[EXPECT_METRIC_KNOWN][0]);
     start_tmcc(sequence_name);
+    if (alarm_frames) begin
+      append_alarm_frames();
+    end
     seen = 0;
     for (int frame = 0; frame < int'(tmcc_expect[0]); frame++) begin
       check_frame(frame, seen);
+      if (frame == 0 && alarm_frames) begin
+        reg_read_expect(ADDR_FLAGS, 32'h0, 32'hFFFF_FFFF);
+      end
       if (frame == 1) begin
         check_tmcc_registers();
+        if (alarm_frames) begin
+          time_alarm_rise(rise_ps, latency_ps);
+        end
       end
     end
     check(u_check.frames.size() > 0, "no TMCC frame decoded");
@@ -1092,7 +1105,13 @@ module panpipe_acq_tb;
       $display("FIGURE tmcc_latency_cycles %0d", latency);
     end
     check_estimate_list(0, 0);
-    stop_streams();
+
+    // pause at a symbol end when the alarm frames follow, so that their symbols stay whole
+    if (alarm_frames) begin
+      pause_streams();
+    end else begin
+      stop_streams();
+    end
     intake_check("workload", 0, 1);
     reg_read(ADDR_BINS_TAKEN, bins_taken);
     reg_read(ADDR_BIN_WAIT_CYCLES, bin_waits);
@@ -1101,6 +1120,15 @@ module panpipe_acq_tb;
     check(bin_waits != 0 && sample_waits != 0, "no wait cycles counted");
     $display("FIGURE bins_per_core_cycle %0.4f", real'(bins_taken) / real'(bin_waits == 0 ? 1 : bin_waits));
     $display("FIGURE samples_per_core_cycle %0.4f", real'(samples_taken) / real'(sample_waits == 0 ? 1 : sample_waits));
+
+    // The activity for power in acquisition ends here, before the clock stops and monitor
+    // stretches of the alarm frames.
+    if (alarm_frames) begin
+      window_to_ns = longint'($ceil($realtime));
+      #(real'(window_to_ns) - $realtime);
+      $display("FIGURE acquisition_to_ns %0d", window_to_ns);
+      run_alarm_frames(seen, rise_ps, latency_ps);
+    end
   endtask
 
   task automatic run_acquire(input string name, input bit restart);
@@ -1827,22 +1855,66 @@ module panpipe_acq_tb;
     check(u_check.alarm_level === level, $sformatf("dem_alarm not %b within %0.0f ns %s", level, limit_ns, what));
   endtask
 
-  // Follow FLAGS[2] over four TMCC frames. The first gives the sync word, the second raises
-  // dem_alarm, the third lowers it and the fourth raises it again in monitor. The last symbols of
-  // the second and third frames start at the same phase of clk_dem to clk_pll, so that dem_alarm
-  // falls as many clk_pll edges after the third as it rose after the second, and a clear can be
-  // timed to take effect on the last edge that samples it high.
-  task automatic run_alarm_seen();
+  // Append two frames to the short sequence for the alarm-seen flag: the first frame's fields under
+  // sync word W1, which lowers dem_alarm, then the second frame's under W0, which raises it again.
+  // W1 is W0 inverted, so the phases of the odd symbols B1 to B15 flip and the rest stay.
+  task automatic append_alarm_frames();
+    int          frame_symbols;
+    int          first;
+    logic [15:0] word;
+    frame_symbols = TMCC_LEAD_SYMBOLS;
+    first = TMCC_LEAD_SYMBOLS + 3 * frame_symbols;
+    for (int symbol = 0; symbol < 2 * frame_symbols; symbol++) begin
+      logic [3:0] phase;
+      int         position;
+      phase = u_source.tmcc_memory[TMCC_LEAD_SYMBOLS + symbol];
+      position = symbol % frame_symbols;
+      if (position >= 1 && position <= 15 && position % 2 == 1) begin
+        phase[0] = !phase[0];
+      end
+      u_source.tmcc_memory[first + symbol] = phase;
+    end
+    u_source.tmcc_length = first + 2 * frame_symbols;
+
+    // check the sync words of both frames
+    for (int frame = 0; frame < 2; frame++) begin
+      int base;
+      base = first + frame * frame_symbols;
+      for (int bit_number = 1; bit_number <= 16; bit_number++) begin
+        word[16 - bit_number] = u_source.tmcc_memory[base + bit_number][0] ^ u_source.tmcc_memory[base + bit_number - 1][0];
+      end
+      check(word == (frame == 0 ? SYNC_W1 : SYNC_W0),
+            $sformatf("alarm frame %0d opens with %016b in B1 to B16", frame, word));
+    end
+    $display("%t alarm frames appended: %0d symbols", $realtime, u_source.tmcc_length);
+  endtask
+
+  // Time the rise of dem_alarm after the second frame from the first bin of that frame's last
+  // symbol, for the clear that meets its fall. The registers are read after the power window.
+  task automatic time_alarm_rise(output longint rise_ps, output longint latency_ps);
+    longint pll_ps;
+    pll_ps = to_ps(pll_high) + to_ps(pll_low);
+    rise_ps = to_ps(u_check.alarm_change_time);
+    latency_ps = rise_ps - to_ps(u_source.last_symbol_starts[1]);
+    check(u_check.alarm_level === 1'b1, "dem_alarm not high after the second frame");
+    check((rise_ps - to_ps(pll_start)) % pll_ps == 0, "dem_alarm rose off the clk_pll edges");
+    $display("%t dem_alarm rose %0d ps after the last symbol started", $realtime, latency_ps);
+  endtask
+
+  // Follow FLAGS[2] over the two appended frames. The last symbol of the first starts a whole
+  // number of patterns of clk_dem and clk_pll edges after that of the second frame of the
+  // sequence, so that dem_alarm falls as many clk_pll edges after it as it rose after that one,
+  // and a clear can be timed to take effect on the last edge that samples it high. The second
+  // raises dem_alarm in monitor.
+  task automatic run_alarm_frames(input int frames_before, input longint rise_ps, input longint latency_ps);
     logic [1:0] response;
     int         frame_symbols;
+    int         first;
     longint     dem_ps;
     longint     pll_ps;
     longint     pattern_ps;
     longint     pll_start_ps;
-    longint     first_negedge_ps;
     longint     release_ps;
-    longint     rise_ps;
-    longint     latency_ps;
     longint     fall_ps;
     longint     restart_ps;
 
@@ -1850,58 +1922,17 @@ module panpipe_acq_tb;
     pll_ps = to_ps(pll_high) + to_ps(pll_low);
     pattern_ps = dem_ps / greatest_divisor(dem_ps, pll_ps) * pll_ps;
     pll_start_ps = to_ps(pll_start);
-    first_negedge_ps = to_ps(dem_start) + dem_ps / 2;
-
-    // find the integer offset, which places the TMCC carriers
-    load_case("m1g2", 0);
-    apply_resets();
-    bring_up();
-    control_value = {28'h0, expect_words[EXPECT_MODE][1:0], 2'b00};
-    reg_write(ADDR_CONTROL, control_value);
-    load_class(int'(expect_words[EXPECT_MODE]), int'($signed(expect_words[EXPECT_IFO][7:0])));
-    reg_read_expect(ADDR_FLAGS, 32'h0, 32'hFFFF_FFFF);
-    u_source.pause_request = 1;
-    resume_streams(0);
-    frequency_search(12, expect_words[EXPECT_FLAGS][CASE_FIRST_SETTINGS +: 12], expect_words[EXPECT_IFO][7:0],
-                     expect_words[EXPECT_METRIC], expect_words[EXPECT_METRIC_KNOWN][0]);
-
-    // send the first two frames of the short sequence twice: no alarm with sync word W0, then the
-    // alarm with W1
     frame_symbols = TMCC_LEAD_SYMBOLS;
-    require_file({cases, "/tmcc_short.hex"});
-    u_source.load_tmcc({cases, "/tmcc_short.hex"}, 2 * frame_symbols, 0);
-    for (int symbol = 0; symbol < 2 * frame_symbols; symbol++) begin
-      u_source.tmcc_memory[2 * frame_symbols + symbol] = u_source.tmcc_memory[symbol];
-    end
-    u_source.tmcc_length = 4 * frame_symbols;
-    wait_symbols(tmcc_ready_symbol + 2);
-    u_source.pause_request = 1;
-    wait_paused();
-    control_value[1] = 1;
-    reg_write(ADDR_CONTROL, control_value);
-    wait_cfg(8);
-    u_source.tmcc_symbol = 0;
-    u_source.tmcc_overlay = 1;
-    u_source.pause_request = 0;
-    $display("%t TMCC frames started: %0d symbols", $realtime, u_source.tmcc_length);
+    first = TMCC_LEAD_SYMBOLS + 3 * frame_symbols;
 
-    // start the last symbol of the second frame on a chosen clk_dem edge and time the alarm
-    wait_tmcc_symbol(2 * frame_symbols - 2);
-    u_source.pause_request = 1;
-    wait_paused();
-    release_ps = first_negedge_ps + ((now_ps() + 1_000_000 - first_negedge_ps) / dem_ps + 1) * dem_ps;
-    release_source(real'(release_ps) / 1000.0);
-    wait_alarm(1'b1, 100_000.0, "after the second frame");
-    rise_ps = to_ps(u_check.alarm_change_time);
-    latency_ps = rise_ps - release_ps;
-    check((rise_ps - pll_start_ps) % pll_ps == 0, "dem_alarm rose off the clk_pll edges");
-    $display("%t dem_alarm rose %0d ps after the last symbol started", $realtime, latency_ps);
+    // the flag and dem_alarm stay set from the second frame, over the uncorrectable third
     reg_read_expect(ADDR_FLAGS, 32'h4, 32'hFFFF_FFFF);
     reg_read_expect(ADDR_STATUS, 32'h20, 32'h20);
+    resume_streams(0);
 
     // restart clk_pll on its own edges, with clk_cfg rising on those of the parity of the alarm's
     // edge, because a write takes effect only on a clk_cfg edge
-    wait_tmcc_symbol(3 * frame_symbols - 2);
+    wait_tmcc_symbol(first + frame_symbols - 2);
     u_source.pause_request = 1;
     wait_paused();
     switch_to_ref();
@@ -1916,8 +1947,9 @@ module panpipe_acq_tb;
     switch_to_pll();
     wait_slow_release(400);
 
-    // start the last symbol of the third frame at the same phase, and time a clear so that its
-    // edge 4 is the one on which dem_alarm falls
+    // start the last symbol of the first appended frame at the same phase, and time a clear so
+    // that its edge 4 is the one on which dem_alarm falls
+    release_ps = to_ps(u_source.last_symbol_starts[1]);
     release_ps += ((now_ps() + 1_000_000 - release_ps) / pattern_ps + 1) * pattern_ps;
     fall_ps = release_ps + latency_ps;
     release_source(real'(release_ps) / 1000.0);
@@ -1942,10 +1974,11 @@ module panpipe_acq_tb;
     reg_write(ADDR_FLAGS, 32'h4);
     reg_read_expect(ADDR_FLAGS, 32'h0, 32'hFFFF_FFFF);
 
-    // switch to clk_ref in the last symbol of the fourth frame, so that its alarm rises in monitor
-    wait_tmcc_symbol(4 * frame_symbols - 1);
+    // switch to clk_ref in the last symbol of the second appended frame, so that its alarm rises
+    // in monitor
+    wait_tmcc_symbol(first + 2 * frame_symbols - 1);
     wait_bin_pointer(1792);
-    check(dem_alarm === 1'b0, "dem_alarm set before the fourth frame ended");
+    check(dem_alarm === 1'b0, "dem_alarm set before the second appended frame ended");
     switch_to_ref();
     check(dem_alarm === 1'b0, "dem_alarm rose before clk_core ran from clk_ref");
     wait_alarm(1'b1, 100_000.0, "in monitor");
@@ -1955,7 +1988,8 @@ module panpipe_acq_tb;
     switch_to_pll();
     wait_slow_release(400);
     reg_read_expect(ADDR_FLAGS, 32'h4, 32'hFFFF_FFFF);
-    check(u_check.frames.size() == 3, $sformatf("%0d TMCC updates, expected 3", u_check.frames.size()));
+    check(u_check.frames.size() == frames_before + 2,
+          $sformatf("%0d TMCC updates, expected %0d", u_check.frames.size(), frames_before + 2));
 
     // a clear while dem_alarm stays 1 leaves the flag set, and the core reset clears it
     reg_write(ADDR_FLAGS, 32'h4);
@@ -1976,12 +2010,12 @@ module panpipe_acq_tb;
     #0.001;
     $display("%t run %s, seed %0d, clk_pll %0.3f ns (%0.3f high)", $realtime, test_name, seed, pll_period, pll_high);
     case (test_name)
-      "workload": run_workload();
+      "workload": run_workload(sequence_name == "tmcc_short");
       "tmcc": begin
         if (!$test$plusargs("sequence=")) begin
           sequence_name = "tmcc_errors";
         end
-        run_workload();
+        run_workload(0);
       end
       "acquire_m2g1": run_acquire("m2g1", 1);
       "acquire_m3g3": run_acquire("m3g3", 0);
@@ -1991,7 +2025,6 @@ module panpipe_acq_tb;
       "resets": run_resets();
       "switchover": run_switchover();
       "overflow": run_overflow();
-      "alarm_seen": run_alarm_seen();
       "standby": run_standby();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
