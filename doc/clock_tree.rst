@@ -1,7 +1,7 @@
 Clock tree
 ==========
 
-``clk_core`` is one tree for both functional modes. It starts at the clock switch's root inverter, which takes ``clk_pll`` in acquisition and ``clk_ref`` in monitor, and it reaches 12,773 clock pins, the seven SRAMs' ``clk0`` pins among them. The specification limits its insertion from either pin to 3.5 ns, its skew to 0.6 ns, and the skew between ``clk_cfg`` and ``clk_core`` at the registers of the register crossing to 0.6 ns.
+``clk_core`` is one tree for both functional modes. It starts at the clock switch's root inverter, which takes ``clk_pll`` in acquisition and ``clk_ref`` in monitor, and it reaches 12,836 clock pins, the seven SRAMs' ``clk0`` pins and the 62 spare flip-flops among them. The specification limits its insertion from either pin to 3.5 ns, its skew to 0.6 ns, and the skew between ``clk_cfg`` and ``clk_core`` at the registers of the register crossing to 0.6 ns.
 
 Structure
 ---------
@@ -13,7 +13,7 @@ The ungated tree and the spare branch grow from a clock inverter. Below a clock 
 Results
 -------
 
-The figures are of the release layout (run 10), timed by the clock report with the sign-off run's parasitics of each corner. Insertion is derated as the constraints derate it and is given to the latest sink. Skew and crossing skew are without derates.
+The figures are of the layout of release 1.3 (run 17), timed by the clock report with the sign-off run's parasitics of each corner. Insertion is derated as the constraints derate it and is given to the latest sink. Skew and crossing skew are without derates.
 
 .. list-table::
    :header-rows: 1
@@ -24,27 +24,27 @@ The figures are of the release layout (run 10), timed by the clock report with t
      - Skew (ns)
      - Crossing skew (ns)
    * - ss_100C_1v60
-     - 3.032 to 3.340
-     - 3.051 to 3.359
-     - 0.294
-     - 0.204
+     - 3.037 to 3.384
+     - 3.073 to 3.420
+     - 0.331
+     - 0.171
    * - tt_025C_1v80
-     - 1.660 to 1.894
-     - 1.667 to 1.901
-     - 0.223
-     - 0.151
+     - 1.709 to 1.893
+     - 1.729 to 1.913
+     - 0.175
+     - 0.081
    * - ff_n40C_1v95
-     - 1.110 to 1.295
-     - 1.113 to 1.297
-     - 0.176
-     - 0.121
+     - 1.164 to 1.288
+     - 1.175 to 1.299
+     - 0.118
+     - 0.043
    * - Limit
      - 3.5
      - 3.5
      - 0.6
      - 0.6
 
-The limits hold at the slow corner, where the block has 160 ps of insertion margin from ``clk_pll`` and 141 ps from ``clk_ref``. The skew is the same in both modes because the tree below the root inverter is shared.
+The limits hold at the slow corner, where the block has 116 ps of insertion margin from ``clk_pll`` and 80 ps from ``clk_ref``. The aim of 3.35 ns is missed by 34 and 70 ps. The skew is the same in both modes because the tree below the root inverter is shared.
 
 At ss the worst insertion splits as follows.
 
@@ -56,17 +56,17 @@ At ss the worst insertion splits as follows.
      - Switch (ns)
      - Root to latest sink (ns)
    * - ``clk_pll``
-     - 0.527
-     - 0.691
-     - 2.123
+     - 0.528
+     - 0.696
+     - 2.160
    * - ``clk_ref``
-     - 0.480
-     - 0.756
-     - 2.123
+     - 0.494
+     - 0.766
+     - 2.160
 
-The latest sinks are in the TMCC decoder and the class table at the west of the die, 1.3 mm from the switch. The switch takes 65 ps longer on the ``clk_ref`` leg than on the ``clk_pll`` leg.
+The latest sinks are frequency search registers at the ends of their gated tree. From the root inverter the clock gate takes 0.50 ns and an inverter of fanout one, which the tree builder adds for the polarity, 0.16 ns, before five levels of clock inverters. The switch takes 70 ps longer on the ``clk_ref`` leg than on the ``clk_pll`` leg.
 
 Reproducing the figures
 -----------------------
 
-``make signoff`` runs the clock report at each corner on the repaired layout with the sign-off run's parasitics, and writes ``build/owncheck/clock_report/``. The run records give the trials behind this structure (runs 06 and 09).
+``make signoff`` runs the clock report at each corner on the repaired layout with the sign-off run's parasitics, and writes ``build/owncheck/clock_report/``. The run records give the trials behind this structure (runs 06, 09 and 17).

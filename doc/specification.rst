@@ -218,7 +218,7 @@ The outline is a 1.25:1 rectangle less a square keep-out at its northeast corner
 
 The clock sets the floorplan. ``clk_pll`` enters near (2.1, 2.14) mm and ``clk_ref`` on the south edge, and ``clk_core`` may take at most 3.5 ns from either pin through the switch to any sink. A buffered clock wire costs about 0.4 to 0.55 ns per mm at ss, the switch about 0.6 ns, and the unit clock gates and leaf levels about 1.2 ns. With the switch near (1.6, 1.1) mm the path from ``clk_pll`` has 1.5 mm of trunk (0.7 ns), the switch (0.6 ns), at most 1.4 mm of tree to the farthest sink (0.65 ns) and 1.2 ns of gates and leaves, 3.15 ns in all, which leaves 0.35 ns. From ``clk_ref``, 1.1 mm below the switch, the total is about 2.95 ns. Every ``clk_core`` sink (flops, clock gates and the SRAMs' ``clk0`` pins) therefore lies within about 1.4 mm of the switch, and the west strip holds only ``clk_dem`` logic.
 
-The two search-unit clock gates clock three quarters of the ``clk_core`` sinks, so their branches set the insertion. In the layout each gate stands in the middle of its registers and hangs directly on the root net, and the ungated part of the tree grows from a clock inverter of its own behind a clock buffer halfway from the root, which brings its latest branch just ahead of the gated ones. Port 1 of each SRAM has its clock held low, so that only ``clk0`` joins the tree. Each pin reaches its leg gate through two clock inverters, one at the pin and one halfway, and the leg gates are four-drive cells, so that the gate sees a sharp edge. On the signed-off layout the worst insertion from ``clk_ref`` at ss splits into 0.48 ns from the pin to the leg gate, 0.76 ns through the switch and 2.12 ns from the root inverter to the latest sink, 3.36 ns in all. The clock tree page gives the figures at each corner.
+The two search-unit clock gates clock three quarters of the ``clk_core`` sinks, so their branches set the insertion. In the layout each gate stands in the middle of its registers and hangs directly on the root net, and the ungated part of the tree grows from a clock inverter of its own behind a clock buffer halfway from the root, which brings its latest branch just ahead of the gated ones. Port 1 of each SRAM has its clock held low, so that only ``clk0`` joins the tree. Each pin reaches its leg gate through two clock inverters, one at the pin and one halfway, and the leg gates are four-drive cells, so that the gate sees a sharp edge. On the signed-off layout the worst insertion from ``clk_ref`` at ss splits into 0.49 ns from the pin to the leg gate, 0.77 ns through the switch and 2.16 ns from the root inverter to the latest sink, 3.42 ns in all. The clock tree page gives the figures at each corner.
 
 ::
 
@@ -288,7 +288,7 @@ The base layout carries spare cells, so that a fault found after the base layers
 
 A cluster holds 16 cells with its flip-flops and 14 without. The flow places a cluster at the register nearest the middle of each 300 um square of the core that holds registers, and then adds one at each register that still has no cluster within 300 um, measured along the axes. The 300 um follow from the slow corner. Setup allows far more: a new path from a register to its cluster and back, through three spare gates with the cluster's buffer driving the way back, arrives after 2.6 ns at 400 um each way and leaves about 10 ns of slack in acquisition, against the release's +0.94 ns. The specification's slew limit of 1 ns sets the reach instead. A one-drive register's output (``sdfxtp_1``) reaches 300 um with a 0.83 ns rising edge and 400 um with 1.09 ns, so 300 um leaves room for the loads that it drives already. Spare gates of one drive reach about 100 um (NOR) to 200 um (NAND) within the limit, so a change drives any longer wire from the cluster's buffer.
 
-Spare flip-flops stand only in clusters placed at a ``clk_core`` sink within 1.35 mm of the switch, inside the ``clk_core`` region of the floorplan (a ``clk_core`` register near the region's edge takes its cluster at the nearest ``clk_core`` register inside), so that their clock pins are on the ungated ``clk_core`` tree from the start and a change adds no sink to the tree. Clusters at other registers (the west strip's ``clk_dem`` logic) hold gates only. Every ``clk_core`` register has a cluster with flip-flops within 300 um, and every other register a cluster of gates. On this floorplan that gives 32 clusters, 29 of them with flip-flops, and 506 cells, which is 1.1% of the 45,700 logic cells. A change of a flag or a decode takes one cluster, and a larger one can draw on neighbouring clusters, since most registers reach two.
+Spare flip-flops stand only in clusters placed at a ``clk_core`` sink within 1.35 mm of the switch, inside the ``clk_core`` region of the floorplan (a ``clk_core`` register near the region's edge takes its cluster at the nearest ``clk_core`` register inside), so that their clock pins are on the ungated ``clk_core`` tree from the start and a change adds no sink to the tree. Clusters at other registers (the west strip's ``clk_dem`` logic) hold gates only. Every ``clk_core`` register has a cluster with flip-flops within 300 um, and every other register a cluster of gates. On the layout of release 1.3 that gives 35 clusters, 31 of them with flip-flops, and 552 cells, which is 1.2% of the 46,300 logic cells. The clusters follow the registers' places, so another placement gives another count (32 clusters and 506 cells on the release 1.2 base). A change of a flag or a decode takes one cluster, and a larger one can draw on neighbouring clusters, since most registers reach two.
 
 The spare flip-flops hang on a branch of their own from the root net. Built together with the other ungated sinks, spares spread over the core drew that tree out, and the tree builder balanced all of it to them, which raised the latest sink by 0.35 ns. On their own branch, whose root buffer stands beside the root inverter, they arrive within 0.1 ns of the mean of the other ``clk_core`` sinks, and the flow adds delay cells at that root if they come earlier. The spare gates and tie cells are kept through every repair (dont_touch), and the flip-flops, which the tree builder must be free to reach, are left to it. No spare flip-flop is on a scan chain until a change uses it. The change then stitches it into a chain of ``clk_core`` flip-flops beside it.
 

@@ -159,3 +159,12 @@ Each row is one layout or synthesis run that decided something; its record is th
      - none
      - 0
      - as run 15
+   * - 17 release 1.3: revision B with the alarm-seen flag in the sources, and the standby configuration
+     - 2085d4b
+     - GDS, repair, sign-off with both configurations (SIGNOFF PASS), own checks, hand-off, budgets, routed test top, standby power breakdown
+     - +1.232
+     - 0
+     - +0.098 at ff; +0.101 in shift, +0.105 in monitor
+     - none; test top none
+     - 0; test top 0 (router)
+     - 47.8%, 36,153 cells at synthesis, 552 spare cells
