@@ -168,3 +168,12 @@ Each row is one layout or synthesis run that decided something; its record is th
      - none; test top none
      - 0; test top 0 (router)
      - 47.8%, 36,153 cells at synthesis, 552 spare cells
+   * - 18 release 1.3 bars, both configurations
+     - 734b372 (2085d4b with run 17's recorded figures)
+     - sign-off of both configurations with the release bars (SIGNOFF PASS)
+     - +1.232
+     - 0
+     - +0.098 at ff; +0.101 in shift, +0.105 in monitor
+     - none
+     - 0
+     - as run 17
