@@ -14,8 +14,12 @@ top_layer = "met4"
 top_supply_layer = "met5"
 
 # 5 mW per SRAM at 75 MHz, added to what its Liberty gives
+# acquisition power over the workload run, up to the clock stop ahead of its alarm frames
 [power]
 mode = "acquisition"
+workload = "test=workload"
+from_ns = 0
+to_ns = "acquisition_to_ns"
 macro_mw.sky130_sram_2kbyte_1rw1r_32x512_8 = 5.0
 
 # setup at ss, hold also at ff
@@ -105,3 +109,10 @@ min = 0.5
 [[goal]]
 figure = "die_area_um2"
 max = 5770000
+
+# acquisition power at tt over that window: release 1.3 gave 117.8 mW, and the SRAM
+# clock gates take at least 9 mW of the SRAMs' per-edge charge off it in mode 1, so at
+# most 114.0 mW, and no power taken out of standby is moved into acquisition
+[[goal]]
+figure = "power_mw"
+max = 114.0

@@ -10,11 +10,6 @@ synth = "build/synth/panpipe_acq.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
-# Power in acquisition, over the workload run up to the clock stop and monitor stretches of its
-# alarm frames
-[power]
-to_ns = "acquisition_to_ns"
-
 # Faults of the alarm-seen flag (FLAGS[2]), which the mutant draw seldom reaches; the workload run
 # catches each
 [[fault]]

@@ -17,8 +17,12 @@ top_supply_layer = "met5"
 # standby: clk_core on clk_ref, clk_pll and clk_cfg stopped
 # SRAM power from its Liberty and its activity; the 5 mW per SRAM at 75 MHz
 # of the static drop is judged in acquisition by the block's own limits
+# over the standby run, from the switch's settling to the PLL's restart
 [power]
 mode = "monitor"
+workload = "test=standby"
+from_ns = "standby_from_ns"
+to_ns = "standby_to_ns"
 
 # setup at ss, hold also at ff
 [[corner]]
@@ -107,3 +111,8 @@ min = 0.5
 [[goal]]
 figure = "die_area_um2"
 max = 5770000
+
+# standby power at tt over that window: at most 7.5 mW, against 11.10 mW in release 1.3
+[[goal]]
+figure = "power_mw"
+max = 7.5

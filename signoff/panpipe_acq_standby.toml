@@ -10,8 +10,3 @@ synth = "build/synth/panpipe_acq.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
-# Power in standby, over the window of the standby run in which the core stays on clk_ref
-[power]
-workload = "test=standby"
-from_ns = "standby_from_ns"
-to_ns = "standby_to_ns"
