@@ -211,6 +211,85 @@ All seven SRAMs use port 0 only. Port 1 is tied off and its pins lie on the top,
      - a two-bit class per bin for the found mode, 16 a word, loaded over the register port
      - two reads per 16 bins; a host write waits at most one cycle
 
+Clock gating and power
+----------------------
+
+The core stops the clock of every part that has no work on a given edge. Release 1.3 gated only the two search units. Its standby breakdown (run 17, 11.10 mW at tt) showed that about half of the standby power went to parts that do no work there: the SRAMs' clock edges with no access (3.17 mW), the bin FIFO's storage, clocked at 65 MHz for a word on about one edge in eight (1.73 mW for the FIFO), and the sample FIFO (0.27 mW). Release 1.4 adds the gates below for that reason. They change nothing at the ports, and every new gate is the kit's clock gate with a test enable (``sdlclkp_4`` through the ``clock_gate`` module).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Placed at
+     - Clock in
+     - Enable
+     - Sinks
+   * - ``u_guard_clock_gate``, ``u_frequency_clock_gate``
+     - the middle of each search unit's registers, on the ``clk_core`` root net
+     - ``clk_core``
+     - the switch controller's search enable, and ``guard_enable`` for the guard search, or the core reset
+     - the search units' registers (release 1.0)
+   * - SRAM gate of P0 to P3 and C (``u_clock_gate`` in each SRAM wrapper)
+     - the macro's ``clk0`` pin, fed from the net of its address registers' branch two inverters above their leaf
+     - ``clk_core``
+     - the wrapper's registered select, the signal that drives ``csb0``
+     - the macro's ``clk0`` alone
+   * - SRAM gate of H0 and H1
+     - the macro's ``clk0`` pin, fed from the nearest net of the ungated ``clk_core`` tree with the registers' polarity
+     - ``clk_core``, ungated
+     - the registered select and the guard search's clock enable
+     - the macro's ``clk0`` alone
+   * - FIFO word gates (``g_word[0]`` to ``g_word[15]`` in each FIFO)
+     - the middle of the word's registers
+     - ``clk_dem``
+     - the write of that word (``store`` with the write pointer at the word)
+     - one stored word, 37 registers in the bin FIFO and 20 in the sample FIFO
+
+The SRAM gate's enable is the select that the macro itself samples at the same edge, so the macro sees an edge exactly when it is selected, and the gate adds no state and no timing exception. Port 1's clock stays tied low. The history SRAMs' address registers run on the guard search's gated clock, so their gates take the guard search's clock enable into their own enable and hang on the ungated tree. No SRAM clock passes two gates in series. The gate is the macro's clock leaf, and its delay takes the place of two tree inverters, so ``clk0`` arrives with its address and capture registers. The clock tree stage fails if a ``clk0`` is not driven by its own gate.
+
+The FIFO word gates replace each stored word's write enable. The pointers, the Gray-coded crossing, the synchronizers and the port registers stay on the ungated ``clk_dem`` tree. The tree stage balances the gated storage against those port registers, so that they stay within the 0.5 ns of ``clk_dem``'s mean arrival that sign-off allows for registers on port paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Acquisition
+     - Monitor
+     - Shift
+     - Core or demodulator reset
+     - Switchover freeze
+   * - SRAM gates
+     - an edge on each access
+     - an edge on each access, none for P1 to P3 and the history SRAMs
+     - every edge, from ``scan_en``, as the macro had before the gate
+     - an edge on each access that the reset leaves selected
+     - no edge, since ``clk_core`` stops
+   * - FIFO word gates
+     - an edge on each write of the word
+     - an edge on each write of the word
+     - every edge, from ``scan_en``, so every stored word's scan registers shift
+     - no edge, since a FIFO in reset stores nothing
+     - unchanged, since ``clk_dem`` runs on
+
+The SRAM and FIFO storage gates need no reset term, because their registers have no reset. A gate on registers with a reset must take ``reset | enable``, as the search units' gates do, so that a synchronous reset still reaches them. The spare cells' clock branch stays ungated. Its 62 flip-flops arrive at 3.16 to 3.40 ns at ss, and a gate at its root would put them over the insertion bound, for 0.31 mW that the standby goal does not need.
+
+The expected savings come from run 17's figures at tt. The SRAM's Liberty charges the same energy on every clock edge, selected or not, about 27.6 pJ, so a gate removes the macro's power on every edge with no access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Standby (run 17, 11.10 mW)
+     - Acquisition (run 17, 117.8 mW)
+   * - SRAM gates
+     - 3.17 mW, the macros' edges with no access (P1 to P3 0.663 mW each, P0 0.551 mW, C 0.635 mW)
+     - at least 6.2 mW, since the mode 1 workload never selects P1 to P3 and each macro draws 2.07 mW at 75 MHz when clocked on every edge, plus the edges with no access of P0, C, H0 and H1
+   * - FIFO word gates
+     - about 1.5 mW of the bin FIFO's 1.73 mW, the share of its 16 stored words among its registers on ``clk_dem``, and little of the sample FIFO's 0.27 mW; each gate then draws the clock pin of one cell on every ``clk_dem`` edge
+     - 15 of every 16 stored words' clock edges, since one word takes each write
+
+Standby power must be at most 7.5 mW at tt over the ``standby`` run's window, and release 1.4 aims at 6.5 mW. Acquisition power must be at most 114.0 mW at tt over the ``workload`` run up to ``acquisition_to_ns``. No class but the SRAMs may rise in acquisition without a stated cause.
+
 Floorplan
 ---------
 
@@ -332,3 +411,9 @@ Timing rules
 - A path that crosses more than about 1 mm starts and ends at a register.
 - ``clk_core`` insertion from either pin through the switch is at most 3.5 ns and its skew 0.6 ns, in both functional modes. In acquisition, ``clk_cfg`` and ``clk_core`` arrive within 0.6 ns of each other at the crossing registers.
 - No multicycle path is planned. Any that is added needs a proof or a testbench assertion.
+
+Verification notes
+------------------
+
+- The locked SRAM model makes its read data unknown after the next rising edge of ``clk0``. With ``clk0`` gated, an idle SRAM has no next edge, so its last read data stays valid in simulation. A capture made too late is then no longer caught by the testbench's unknowns, and only static timing judges it.
+- The clock gates' enables are checked by the project's gating check, which reads the final netlist's activity in each power window.

@@ -3,6 +3,7 @@
 module bin_store (
   input  logic        clk,
   input  logic        reset,
+  input  logic        test_enable,
   input  logic [1:0]  fft_mode,
   input  logic        bin_valid,
   // bits 4 to 0 of a bin fall below the quantizer's step
@@ -231,43 +232,55 @@ module bin_store (
   end
 
   sram_512x32 u_previous0 (
-    .clk        (clk),
-    .select     (macro_select[0]),
-    .write      (write_request),
-    .mask       (write_mask),
-    .address    (index2[10:2]),
-    .write_data (write_word),
-    .read_data  (read_word[0])
+    .clk                (clk),
+    .macro_clk          (clk),
+    .macro_clock_enable (1'b1),
+    .test_enable        (test_enable),
+    .select             (macro_select[0]),
+    .write              (write_request),
+    .mask               (write_mask),
+    .address            (index2[10:2]),
+    .write_data         (write_word),
+    .read_data          (read_word[0])
   );
 
   sram_512x32 u_previous1 (
-    .clk        (clk),
-    .select     (macro_select[1]),
-    .write      (write_request),
-    .mask       (write_mask),
-    .address    (index2[10:2]),
-    .write_data (write_word),
-    .read_data  (read_word[1])
+    .clk                (clk),
+    .macro_clk          (clk),
+    .macro_clock_enable (1'b1),
+    .test_enable        (test_enable),
+    .select             (macro_select[1]),
+    .write              (write_request),
+    .mask               (write_mask),
+    .address            (index2[10:2]),
+    .write_data         (write_word),
+    .read_data          (read_word[1])
   );
 
   sram_512x32 u_previous2 (
-    .clk        (clk),
-    .select     (macro_select[2]),
-    .write      (write_request),
-    .mask       (write_mask),
-    .address    (index2[10:2]),
-    .write_data (write_word),
-    .read_data  (read_word[2])
+    .clk                (clk),
+    .macro_clk          (clk),
+    .macro_clock_enable (1'b1),
+    .test_enable        (test_enable),
+    .select             (macro_select[2]),
+    .write              (write_request),
+    .mask               (write_mask),
+    .address            (index2[10:2]),
+    .write_data         (write_word),
+    .read_data          (read_word[2])
   );
 
   sram_512x32 u_previous3 (
-    .clk        (clk),
-    .select     (macro_select[3]),
-    .write      (write_request),
-    .mask       (write_mask),
-    .address    (index2[10:2]),
-    .write_data (write_word),
-    .read_data  (read_word[3])
+    .clk                (clk),
+    .macro_clk          (clk),
+    .macro_clock_enable (1'b1),
+    .test_enable        (test_enable),
+    .select             (macro_select[3]),
+    .write              (write_request),
+    .mask               (write_mask),
+    .address            (index2[10:2]),
+    .write_data         (write_word),
+    .read_data          (read_word[3])
   );
 
   // wait for the read word

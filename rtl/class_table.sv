@@ -5,6 +5,7 @@ module class_table #(
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        test_enable,
   input  logic [1:0]  fft_mode,
 
   // host port
@@ -116,13 +117,16 @@ module class_table #(
   assign write_mask = host_waiting ? held_mask : host_mask;
 
   sram_512x32 u_classes (
-    .clk        (clk),
-    .select     (select),
-    .write      (write_now),
-    .mask       (write_mask),
-    .address    (address),
-    .write_data (write_data),
-    .read_data  (read_data)
+    .clk                (clk),
+    .macro_clk          (clk),
+    .macro_clock_enable (1'b1),
+    .test_enable        (test_enable),
+    .select             (select),
+    .write              (write_now),
+    .mask               (write_mask),
+    .address            (address),
+    .write_data         (write_data),
+    .read_data          (read_data)
   );
 
   // search window stream

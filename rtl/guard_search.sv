@@ -2,6 +2,9 @@
 
 module guard_search (
   input  logic        clk,
+  input  logic        memory_clk,
+  input  logic        memory_clock_enable,
+  input  logic        test_enable,
   input  logic        reset,
   input  logic        enable,
   input  logic        sample_valid,
@@ -94,23 +97,29 @@ module guard_search (
   );
 
   sram_512x32 u_history0 (
-    .clk        (clk),
-    .select     (memory_select[0]),
-    .write      (memory_write),
-    .mask       (4'hF),
-    .address    (memory_address),
-    .write_data (memory_write_data),
-    .read_data  (memory_read_data0)
+    .clk                (clk),
+    .macro_clk          (memory_clk),
+    .macro_clock_enable (memory_clock_enable),
+    .test_enable        (test_enable),
+    .select             (memory_select[0]),
+    .write              (memory_write),
+    .mask               (4'hF),
+    .address            (memory_address),
+    .write_data         (memory_write_data),
+    .read_data          (memory_read_data0)
   );
 
   sram_512x32 u_history1 (
-    .clk        (clk),
-    .select     (memory_select[1]),
-    .write      (memory_write),
-    .mask       (4'hF),
-    .address    (memory_address),
-    .write_data (memory_write_data),
-    .read_data  (memory_read_data1)
+    .clk                (clk),
+    .macro_clk          (memory_clk),
+    .macro_clock_enable (memory_clock_enable),
+    .test_enable        (test_enable),
+    .select             (memory_select[1]),
+    .write              (memory_write),
+    .mask               (4'hF),
+    .address            (memory_address),
+    .write_data         (memory_write_data),
+    .read_data          (memory_read_data1)
   );
 
   // sums are held from two cycles after the taps

@@ -5,6 +5,7 @@ module input_fifo #(
 ) (
   input  logic             write_clk,
   input  logic             write_reset,
+  input  logic             test_enable,
   input  logic             write_valid,
   input  logic [WIDTH-1:0] write_data,
 
@@ -130,9 +131,19 @@ module input_fifo #(
   assign store = input_valid & ~write_in_reset & ~full;
   assign drop = input_valid & ~write_in_reset & full;
 
-  always_ff @(posedge write_clk) begin
-    if (store) begin
-      memory[write_pointer[3:0]] <= input_data;
+  // Clock each word only on its write
+  for (genvar word = 0; word < DEPTH; word++) begin : g_word
+    logic word_clk;
+
+    clock_gate u_clock_gate (
+      .clk         (write_clk),
+      .enable      (store & (write_pointer[3:0] == 4'(word))),
+      .test_enable (test_enable),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      memory[word] <= input_data;
     end
   end
 

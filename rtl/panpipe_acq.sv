@@ -281,6 +281,7 @@ module panpipe_acq #(
   input_fifo #(.WIDTH(20)) u_sample_fifo (
     .write_clk    (clk_dem_tree),
     .write_reset  (dem_reset),
+    .test_enable  (scan_en),
     .write_valid  (dem_sample_valid),
     .write_data   ({dem_sample_i, dem_sample_q}),
     .read_clk     (clk_core),
@@ -294,6 +295,7 @@ module panpipe_acq #(
   input_fifo #(.WIDTH(37)) u_bin_fifo (
     .write_clk    (clk_dem_tree),
     .write_reset  (dem_reset),
+    .test_enable  (scan_en),
     .write_valid  (dem_bin_valid),
     .write_data   ({dem_bin_index, dem_bin_i, dem_bin_q}),
     .read_clk     (clk_core),
@@ -341,23 +343,27 @@ module panpipe_acq #(
   assign fft_mode = (fft_mode_field == 2'd3) ? 2'd2 : fft_mode_field;
 
   guard_search u_guard_search (
-    .clk             (clk_guard),
-    .reset           (reset),
-    .enable          (guard_enable),
-    .sample_valid    (guard_sample_valid),
-    .sample_i        (sample_i),
-    .sample_q        (sample_q),
-    .estimate_valid  (guard_estimate_valid),
-    .estimate_strobe (guard_estimate_strobe),
-    .mode            (guard_mode),
-    .guard           (guard_guard),
-    .timing          (guard_timing),
-    .ffo             (guard_ffo)
+    .clk                 (clk_guard),
+    .memory_clk          (clk_core),
+    .memory_clock_enable (guard_clock_enable),
+    .test_enable         (scan_en),
+    .reset               (reset),
+    .enable              (guard_enable),
+    .sample_valid        (guard_sample_valid),
+    .sample_i            (sample_i),
+    .sample_q            (sample_q),
+    .estimate_valid      (guard_estimate_valid),
+    .estimate_strobe     (guard_estimate_strobe),
+    .mode                (guard_mode),
+    .guard               (guard_guard),
+    .timing              (guard_timing),
+    .ffo                 (guard_ffo)
   );
 
   bin_store u_bin_store (
     .clk               (clk_core),
     .reset             (reset),
+    .test_enable       (scan_en),
     .fft_mode          (fft_mode),
     .bin_valid         (bin_valid),
     .bin_i             (bin_word[23:12]),
@@ -375,6 +381,7 @@ module panpipe_acq #(
   class_table #(.CANDIDATES(CANDIDATES)) u_class_table (
     .clk            (clk_core),
     .reset          (reset),
+    .test_enable    (scan_en),
     .fft_mode       (fft_mode),
     .host_write     (class_write),
     .host_address   (class_address),

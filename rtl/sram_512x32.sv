@@ -2,6 +2,9 @@
 
 module sram_512x32 (
   input  logic        clk,
+  input  logic        macro_clk,
+  input  logic        macro_clock_enable,
+  input  logic        test_enable,
   input  logic        select,
   input  logic        write,
   input  logic [3:0]  mask,
@@ -18,6 +21,7 @@ module sram_512x32 (
   logic        read_pending;
   logic [31:0] macro_data;
   logic [31:0] unused_data;
+  logic        macro_gated_clk;
 
   // register the request at the control corner
   always_ff @(posedge clk) begin
@@ -40,9 +44,19 @@ module sram_512x32 (
     end
   end
 
+  // Clock the macro only on the edges that it samples a select. The gate takes
+  // the ungated clock, so that a gated unit's enable folds into this gate
+  // instead of a second one in series.
+  clock_gate u_clock_gate (
+    .clk         (macro_clk),
+    .enable      (request_select & macro_clock_enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_gated_clk)
+  );
+
   // port 1 is not used, and its clock is held low to keep the far side's pins off the clock tree
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
+    .clk0   (macro_gated_clk),
     .csb0   (~request_select),
     .web0   (~request_write),
     .wmask0 (request_mask),
