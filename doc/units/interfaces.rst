@@ -58,6 +58,9 @@ SRAM wrapper
 
    module sram_512x32 (
      input  logic        clk,
+     input  logic        macro_clk,           // ungated clock for the macro's gate
+     input  logic        macro_clock_enable,  // a gated unit's own clock enable, else 1
+     input  logic        test_enable,         // scan_en
      input  logic        select,      // access in this cycle
      input  logic        write,       // 1 write, 0 read
      input  logic [3:0]  mask,        // byte enables of a write
@@ -67,6 +70,8 @@ SRAM wrapper
    );
 
 The request is registered in the wrapper at the macro's control corner, the macro samples it on the next rising edge and gives its data after the falling edge, and a register in the wrapper captures it on the following rising edge. A read requested in cycle t is at ``read_data`` in cycle t + 3 and held until the next read's data arrives. A write requested in cycle t is seen by a read requested in cycle t + 1 or later.
+
+The macro's ``clk0`` comes from a clock gate in the wrapper, enabled by the registered select and ``macro_clock_enable``, so the macro sees an edge only when it samples an access. In a gated unit, ``clk`` is that unit's gated clock and ``macro_clk`` the ungated one, so that the unit's enable folds into the same gate. ``test_enable`` opens the gate in shift.
 
 Demodulator streams into the core
 ---------------------------------
@@ -89,7 +94,10 @@ guard_search
 .. code-block:: systemverilog
 
    module guard_search (
-     input  logic        clk,              // gated clk_core
+     input  logic        clk,                  // gated clk_core
+     input  logic        memory_clk,           // ungated clk_core for the SRAM gates
+     input  logic        memory_clock_enable,  // the enable of clk's gate
+     input  logic        test_enable,          // scan_en
      input  logic        reset,
      input  logic        enable,           // CONTROL.guard_enable
      input  logic        sample_valid,
@@ -113,6 +121,7 @@ bin_store
    module bin_store (
      input  logic        clk,
      input  logic        reset,
+     input  logic        test_enable,       // scan_en, for the SRAM gates
      input  logic [1:0]  fft_mode,          // CONTROL.fft_mode
      input  logic        bin_valid,
      input  logic [11:0] bin_i,
@@ -137,6 +146,7 @@ class_table
    module class_table (
      input  logic        clk,
      input  logic        reset,
+     input  logic        test_enable,       // scan_en, for the SRAM gate
      // host port from the register file
      input  logic        host_write,        // one word
      input  logic [8:0]  host_address,

@@ -47,6 +47,7 @@ module bin_path_tb;
   bin_store u_bin_store (
     .clk               (clk),
     .reset             (reset),
+    .test_enable       (1'b0),
     .fft_mode          (fft_mode),
     .bin_valid         (bin_valid),
     .bin_i             (bin_i),
@@ -66,6 +67,7 @@ module bin_path_tb;
   ) u_class_table (
     .clk            (clk),
     .reset          (reset),
+    .test_enable    (1'b0),
     .fft_mode       (fft_mode),
     .host_write     (host_write),
     .host_address   (host_address),

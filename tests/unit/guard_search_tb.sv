@@ -50,18 +50,21 @@ module guard_search_tb;
   always #5 clk = ~clk;
 
   guard_search dut (
-    .clk             (clk),
-    .reset           (reset),
-    .enable          (enable),
-    .sample_valid    (sample_valid),
-    .sample_i        (sample_i),
-    .sample_q        (sample_q),
-    .estimate_valid  (estimate_valid),
-    .estimate_strobe (estimate_strobe),
-    .mode            (mode),
-    .guard           (guard),
-    .timing          (timing),
-    .ffo             (ffo)
+    .clk                 (clk),
+    .memory_clk          (clk),
+    .memory_clock_enable (1'b1),
+    .test_enable         (1'b0),
+    .reset               (reset),
+    .enable              (enable),
+    .sample_valid        (sample_valid),
+    .sample_i            (sample_i),
+    .sample_q            (sample_q),
+    .estimate_valid      (estimate_valid),
+    .estimate_strobe     (estimate_strobe),
+    .mode                (mode),
+    .guard               (guard),
+    .timing              (timing),
+    .ffo                 (ffo)
   );
 
   // count cycles and samples taken

@@ -11,6 +11,7 @@ module input_fifo_tb;
   logic        write_clk = 1'b0;
   logic        read_clk = 1'b0;
   logic        write_reset = 1'b1;
+  logic        test_enable = 1'b0;
   logic        write_valid = 1'b0;
   logic [19:0] write_data = 20'd0;
   logic        read_reset = 1'b1;
@@ -38,10 +39,15 @@ module input_fifo_tb;
   int drop_window = 0;
   int longest_window = 0;
   int overflow_drops = 0;
+  logic checking_clocks = 1'b0;
+  int word_edges = 0;
+  int stores = 0;
+  int word_clock_errors = 0;
 
   input_fifo #(.WIDTH(20)) dut (
     .write_clk    (write_clk),
     .write_reset  (write_reset),
+    .test_enable  (test_enable),
     .write_valid  (write_valid),
     .write_data   (write_data),
     .read_clk     (read_clk),
@@ -95,6 +101,41 @@ module input_fifo_tb;
         last_word <= int'(read_data);
         received <= received + 1;
       end
+    end
+  end
+
+  // Check each word's clock
+  for (genvar word = 0; word < 16; word++) begin : g_word_clock
+    int   edges = 0;
+    logic edge_expected = 1'b0;
+
+    always @(posedge dut.g_word[word].word_clk) begin
+      edges++;
+    end
+
+    always @(posedge write_clk) begin
+      edge_expected <= (dut.store && dut.write_pointer[3:0] == 4'(word)) || test_enable;
+    end
+
+    always @(negedge write_clk) begin
+      if (checking_clocks) begin
+        if ($isunknown(dut.g_word[word].word_clk) || edges != int'(edge_expected)) begin
+          word_clock_errors++;
+          if (word_clock_errors < 5) begin
+            $display("%t word %0d clock rose %0d times, expected %0d (test_enable %b)", $realtime, word, edges,
+                     edge_expected, test_enable);
+          end
+        end
+        word_edges += edges;
+      end
+      edges = 0;
+    end
+  end
+
+  // Count stored words
+  always @(posedge write_clk) begin
+    if (checking_clocks && dut.store === 1'b1) begin
+      stores++;
     end
   end
 
@@ -157,6 +198,7 @@ module input_fifo_tb;
     settle();
     checking = 1'b1;
     strict = 1'b1;
+    checking_clocks = 1'b1;
 
     // Stream at the full rate with random reads
     traffic = 1'b1;
@@ -222,6 +264,27 @@ module input_fifo_tb;
       errors++;
       $display("drops counted outside the overflow: %0d", dropped);
     end
+    $display("input_fifo_tb: storage words clocked %0d times for %0d words stored", word_edges, stores);
+    if (stores == 0 || word_edges != stores) begin
+      errors++;
+    end
+
+    // Clock every word in test mode, with the FIFO empty
+    checking = 1'b0;
+    @(negedge write_clk);
+    test_enable = 1'b1;
+    word_edges = 0;
+    repeat (20) @(posedge write_clk);
+    @(negedge write_clk);
+    test_enable = 1'b0;
+    @(posedge write_clk);
+    @(negedge write_clk);
+    #1;
+    $display("input_fifo_tb: storage words clocked %0d times in 20 cycles of test mode", word_edges);
+    if (word_edges != 16 * 20) begin
+      errors++;
+    end
+    errors += word_clock_errors;
 
     if (errors != 0) $error("input_fifo_tb: FAIL, %0d errors", errors);
     else $display("input_fifo_tb: PASS");
