@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by reads that had no part in writing it. Each finding below came with a failing case, and the plan was fixed for each. A second read of the plan later gave the cases S1 to S6, and a read of the plan for spare cells and the metal-only change of release 1.2 gave E1 to E5. A read of the plan for revision B and standby power gave four more, which are listed in a table of their own below as B-S1 to B-S4, to keep them apart from the S1 to S6 above. The last column names the test or run that covers each finding. A run that has not been made yet says so.
+The plan was reviewed against the requirements before any design work, by reads that had no part in writing it. Each finding below came with a failing case, and the plan was fixed for each. A second read of the plan later gave the cases S1 to S6, and a read of the plan for spare cells and the metal-only change of release 1.2 gave E1 to E5. A read of the plan for revision B and standby power gave four more, which are listed in a table of their own below as B-S1 to B-S4, to keep them apart from the S1 to S6 above. A read of the plan for standby power recovery in release 1.4 gave T1 to T5, in the last table. The last column names the test or run that covers each finding. A run that has not been made yet says so.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +170,41 @@ Revision B and standby power
      - serious
      - The tree's structure at that branch is changed (wire layers and widths, the trunk's buffers, or the place of the far sinks), each attempt is reported, the best figure stands after three attempts, and no figure may be worse than 3.47 ns.
      - Clock report at three corners and ``clocks`` in run 17; the attempts in the run record.
+
+Standby power recovery
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - The clock tree stage took every ``clk0`` off the tree and gave it a leaf inverter copied from its address registers' leaf. Left so, it would clock all seven SRAMs on every edge again and keep the 3.17 mW, and the standby goal would be out of reach (8.08 mW at best). A gate hung below that leaf would add its 0.50 ns to sinks that already arrive at 3.07 ns or later from ``clk_ref``, past 3.47 and 3.5 ns, with a skew near 0.79 ns.
+     - serious
+     - Each gate is its SRAM's clock leaf. The tree stage builds the tree to the gates and moves each up two inverters, so that its delay replaces theirs, and fails when a ``clk0`` is not driven by its own gate. The history SRAMs' gates take the guard search's enable in, and hang on a branch of their own from the root net, balanced to their address registers. The clock report lists each ``clk0`` beside its address and capture registers.
+     - Clock report at three corners, sign-off ``clocks`` and the standby ``power`` in run 19.
+   * - T2
+     - The spare branch's 62 flip-flops arrive at 3.16 to 3.40 ns at ss, and a gate at its root would add about 0.50 ns to each. A later metal-only change that uses them cannot touch the tree, and would put those sinks past the limit.
+     - serious
+     - The spare branch stays ungated, since the standby goal does not need its 0.31 mW.
+     - Clock report (spare flip-flops among the sinks) in run 19.
+   * - T3
+     - The FIFO storage holds about 900 of the 1,040 ``clk_dem`` registers. Gated branches came out 0.36 to 0.44 ns later than ungated ones from the same root, so gating the storage moves ``clk_dem``'s mean arrival 0.32 to 0.39 ns away from the ungated port registers, which sign-off holds within 0.5 ns of it. No stage or report covered ``clk_dem``.
+     - serious
+     - The tree stage builds ``clk_dem`` through the word gates and balances the gated storage against the port registers, and the clock report gives the port registers' offset from the mean ``clk_dem`` arrival at each corner against 0.5 ns.
+     - Clock report (``clk_dem`` port registers), sign-off ``clocks`` and ``slack`` in run 19.
+   * - T4
+     - The SRAMs' Liberty charges every clock edge, and the mode 1 workload never selects P1 to P3, so the SRAM gates alone take at least 9 mW off the 117.8 mW of acquisition. A bound of 118.0 mW would let some 9 mW move into acquisition unseen.
+     - serious
+     - Acquisition power is bounded at 114.0 mW, the SRAM gates' saving is predicted from run 17's per-instance figures first, and acquisition power by class and by unit is compared with run 17, with a cause for any class but the SRAMs that rises.
+     - Sign-off ``power`` and goals of the block's configuration and the acquisition breakdown against run 17, in run 19.
+   * - T5
+     - The core's reset is synchronous. A register group gated from its own enable alone sees no edge while ``core_rst_n`` is low, so its valid bit stays set and its configuration keeps its old value.
+     - serious
+     - Every new gate whose registers have a reset takes ``reset | enable``, as the search units' gates do. The SRAM and FIFO storage gates have no reset and need none, and no other group is gated in release 1.4.
+     - Bench ``resets`` and ``registers`` on the RTL and both netlists in run 19.

@@ -16,22 +16,95 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDefUnits]
 
-# Take the SRAM clock pins off the tree until it is built
-# Left on, they form a tree of their own, which reaches them last. Port 1 clocks are held low.
-set sram_clock_pins {}
+# Follow the clock tree and the SRAM's address path upstream
+proc tree_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+proc polarity_net {net} {
+    set inverted 0
+    for {set level 0} {$level < 4} {incr level} {
+        set driver [tree_driver $net]
+        if {$driver eq "" || ![regexp {__clk(buf|inv)_} [[$driver getMaster] getName] -> kind]} {
+            return ""
+        }
+        set inverted [expr {$inverted ^ ($kind eq "inv")}]
+        set net [[$driver findITerm A] getNet]
+        if {!$inverted} {
+            return $net
+        }
+    }
+    return ""
+}
+proc gated_branch {net} {
+    while {$net ne "NULL"} {
+        set driver [tree_driver $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {__sdlclkp_} $master]} {
+            return 1
+        }
+        if {![regexp {__clk(buf|inv)_} $master]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+proc address_register {inst} {
+    set net [[$inst findITerm {addr0[0]}] getNet]
+    while {$net ne "NULL"} {
+        set driver [tree_driver $net]
+        if {$driver eq ""} {
+            break
+        }
+        if {[$driver findITerm CLK] ne "NULL"} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    error "cts: no address register found for [$inst getName]"
+}
+
+# Place each SRAM's clock gate at the macro's clk0 pin
+# Each macro's clk0 is driven by its own gate, which becomes that clock's leaf: the tree is built
+# to the gates, and each gate is then moved up to the net two inverters above its leaf, where its
+# delay takes the place of those stages. Port 1 clocks are held low.
+set sram_gates {}
+set history_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} {
         continue
     }
-    foreach pin {clk0} {
-        set iterm [$inst findITerm $pin]
-        if {[$iterm getNet] ne "NULL"} {
-            $iterm disconnect
-            lappend sram_clock_pins $iterm
+    set clock_net [[$inst findITerm clk0] getNet]
+    set gate ""
+    if {$clock_net ne "NULL"} {
+        foreach iterm [$clock_net getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {__sdlclkp_} [[[$iterm getInst] getMaster] getName]]} {
+                set gate [$iterm getInst]
+            }
         }
     }
+    if {$gate eq "" || [llength [$clock_net getITerms]] != 2} {
+        error "cts: clk0 of [$inst getName] is not driven by a clock gate of its own"
+    }
+    set pin_box [[$inst findITerm clk0] getBBox]
+    $gate setLocation [$pin_box xCenter] [$pin_box yCenter]
+    set register_clock [[[address_register $inst] findITerm CLK] getNet]
+    if {[regexp {__sdlclkp_} [[[tree_driver $register_clock] getMaster] getName]]} {
+        [$gate findITerm CLK] disconnect
+        lappend history_gates [list $inst $gate]
+    } else {
+        lappend sram_gates [list $inst $gate]
+    }
 }
-puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+puts "cts: [llength $sram_gates] SRAM clock gates placed at their clk0 pins, [llength $history_gates] of gated units taken off the tree"
 
 # Take the spare flip-flops off the root net until the other trees are built
 set spare_clock_pins {}
@@ -99,6 +172,25 @@ foreach gate {u_guard_clock_gate.u_cell u_frequency_clock_gate.u_cell} {
     puts [format "cts: %s moved to (%.1f, %.1f) among its %d registers" $gate [expr {$x / $count / $dbu}] \
               [expr {$y / $count / $dbu}] $count]
 }
+
+# Move each FIFO word's clock gate to the middle of its word
+foreach inst [$block getInsts] {
+    if {![string match *.g_word* [$inst getName]] || ![regexp {__sdlclkp_} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {$x + [$box xCenter]}]
+            set y [expr {$y + [$box yCenter]}]
+            incr count
+        }
+    }
+    $inst setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
+}
 detailed_placement
 
 # Build every tree at the slow corner
@@ -148,6 +240,23 @@ foreach iterm $spare_clock_pins {
     $iterm connect $spare_net
 }
 clock_tree_synthesis -clk_nets [list [$spare_net getName]] -buf_list $cts_tree_cells -root_buf $cts_core_root_cell \
+    -sink_clustering_size $cts_tree_cluster_size -sink_clustering_max_diameter $cts_tree_cluster_diameter
+
+# Give the history SRAMs' clock gates a branch of their own from the root net
+# Their address registers hang below the guard search's gate, so no ungated sink stands near them.
+# In the ungated tree the two gates drew it out to the east column, and the builder balanced all of
+# it to them, 0.2 ns later. Their branch is balanced to their address registers by delay cells below.
+set history_net [odb::dbNet_create $block clk_core_history]
+$history_net setSigType CLOCK
+set history_root [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__clkbuf_8] clk_core_history_root]
+[$history_root findITerm A] connect $root_net
+[$history_root findITerm X] connect $history_net
+$history_root setLocation [$root_box xMax] [$root_box yMax]
+$history_root setPlacementStatus PLACED
+foreach pair $history_gates {
+    [[lindex $pair 1] findITerm CLK] connect $history_net
+}
+clock_tree_synthesis -clk_nets [list [$history_net getName]] -buf_list $cts_tree_cells -root_buf $cts_core_root_cell \
     -sink_clustering_size $cts_tree_cluster_size -sink_clustering_max_diameter $cts_tree_cluster_diameter
 
 # Drive each leg gate from a trunk of its own: a clock inverter at the pin and another halfway
@@ -218,60 +327,113 @@ foreach mux {u_clock_switch.u_pll_leg_clock_mux.u_cell u_cfg_clock_mux.u_cell u_
     }
 }
 
-# Give each SRAM clock pin a leaf of its own, on the branch that clocks the SRAM's address registers
-# Each new leaf copies the cell of the registers' leaf on the same input net, so that it has the
-# same polarity and nearly the same arrival. Hung on the registers' leaf itself, the 0.9 mm of wire
-# to clk0 and to clk1 on the far edge made that leaf and its registers the latest of the tree, and
-# broke the antenna rule at the pins' small gates.
-set sram_leaves 0
-foreach iterm $sram_clock_pins {
-    set inst [$iterm getInst]
-    set net [[$inst findITerm {addr0[0]}] getNet]
-    set register ""
-    while {$net ne "NULL" && $register eq ""} {
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver [$candidate getInst]
-            }
-        }
-        if {$driver eq ""} {
-            break
-        }
-        if {[$driver findITerm CLK] ne "NULL"} {
-            set register $driver
-        } else {
-            set net [[$driver findITerm A] getNet]
-        }
+# Move each SRAM clock gate up its branch to the nearest net with the registers' polarity
+# A leaf inverter's input net has the other polarity, so the gate goes two inverters up and its
+# delay takes the place of theirs. The history SRAMs' gates take the guard search's enable in, and
+# hang on the ungated tree instead of a second gate in series.
+foreach pair $sram_gates {
+    lassign $pair inst gate
+    set clock_pin [$gate findITerm CLK]
+    set leaf [$clock_pin getNet]
+    set tap [polarity_net $leaf]
+    if {$tap eq "" || [gated_branch $tap]} {
+        error "cts: no ungated tree net with the registers' polarity above the clock gate of [$inst getName]"
     }
-    if {$register eq ""} {
-        error "cts: no address register found for [$inst getName]"
-    }
-    set register_leaf ""
-    foreach candidate [[[$register findITerm CLK] getNet] getITerms] {
-        if {[$candidate isOutputSignal]} {
-            set register_leaf [$candidate getInst]
-        }
-    }
-    if {$register_leaf eq "" || ![regexp {^(sky130_fd_sc_hd__clk(?:inv|buf))_\d+$} [[$register_leaf getMaster] getName] -> family]} {
-        error "cts: the address registers of [$inst getName] hang on no tree cell"
-    }
-    set name [$inst getName]_[[$iterm getMTerm] getName]
-    set leaf [odb::dbInst_create $block [$db findMaster ${family}_8] ${name}_leaf]
-    set leaf_net [odb::dbNet_create $block $name]
-    $leaf_net setSigType CLOCK
-    [$leaf findITerm A] connect [[$register_leaf findITerm A] getNet]
-    [$leaf findITerm [expr {$family eq "sky130_fd_sc_hd__clkinv" ? "Y" : "X"}]] connect $leaf_net
-    set pin_box [$iterm getBBox]
-    $leaf setLocation [$pin_box xCenter] [$pin_box yCenter]
-    $leaf setPlacementStatus PLACED
-    $iterm connect $leaf_net
-    incr sram_leaves
+    set leaf_name [$leaf getName]
+    $clock_pin disconnect
+    $clock_pin connect $tap
+    prune_clock_cells $leaf
+    puts "cts: [$gate getName] moved up from $leaf_name to [$tap getName]"
 }
 global_connect
-puts "cts: $sram_leaves SRAM clock leaves added"
 detailed_placement
+
+# Check that every clk0 is driven by its gate, on a clock tree
+foreach pair [concat $sram_gates $history_gates] {
+    lassign $pair inst gate
+    set clock_net [[$inst findITerm clk0] getNet]
+    if {[tree_driver $clock_net] ne $gate || [[$gate findITerm CLK] getNet] eq "NULL"
+        || [tree_driver [[$gate findITerm CLK] getNet]] eq ""} {
+        error "cts: clk0 of [$inst getName] is not driven by its clock gate on the tree"
+    }
+}
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Take a delay cell out again, joining its loads to its input net
+proc remove_delay_cell {inst} {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach iterm $loads {
+        $iterm connect $input_net
+    }
+    odb::dbNet_destroy $output_net
+}
+
+# Delay each moved gate to the mean of its SRAM's address registers
+# Two inverters of the upper tree take more than the gate, so clk0 came up to 0.25 ns early.
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / max(1, [llength $pins])}]
+}
+proc address_pins {inst} {
+    set wrapper [string range [$inst getName] 0 end-[string length .u_macro]]
+    set pins [get_pins -of_objects [get_cells $wrapper.request_address*] -filter "name == CLK"]
+    if {![llength $pins]} {
+        error "cts: no address registers found for [$inst getName]"
+    }
+    return $pins
+}
+proc sram_gap {inst} {
+    unset_timing_derate
+    set gap [expr {[mean_arrival [address_pins $inst]] - [get_property [get_pins [$inst getName]/clk0] arrival_max_rise]}]
+    apply_derates
+    return $gap
+}
+foreach pair $sram_gates {
+    lassign $pair inst gate
+    set gate_name [$gate getName]
+    set box [$gate getBBox]
+    set location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]]
+    set gap [sram_gap $inst]
+    set delays 0
+    while {$delays < 3 && $gap > 0.1} {
+        set best ""
+        set best_gap $gap
+        foreach cell $cfg_delay_cells {
+            insert_buffer -buffer_cell $cell -load_pins [list $gate_name/CLK] -buffer_name ${gate_name}_delay \
+                -net_name ${gate_name}_delay -location $location
+            estimate_parasitics -placement
+            set trial_gap [sram_gap $inst]
+            set inserted [[[$gate findITerm CLK] getNet] getFirstOutput]
+            if {abs($trial_gap) < abs($best_gap) - 0.02} {
+                set best $cell
+                set best_gap $trial_gap
+            }
+            remove_delay_cell [$inserted getInst]
+        }
+        if {$best eq ""} {
+            break
+        }
+        insert_buffer -buffer_cell $best -load_pins [list $gate_name/CLK] -buffer_name ${gate_name}_delay \
+            -net_name ${gate_name}_delay -location $location
+        estimate_parasitics -placement
+        set gap [sram_gap $inst]
+        incr delays
+    }
+    puts [format "cts: %s with %d delay cells, clk0 %.3f ns ahead of its address registers" $gate_name $delays $gap]
+}
+detailed_placement
 estimate_parasitics -placement
 
 # Find the clock pin of the register that a path starts or ends at; none for a port or an SRAM
@@ -326,22 +488,6 @@ proc crossing_arrivals {} {
     return [concat $means [llength $cfg_pins]]
 }
 
-# Take a delay cell out again, joining its loads to its input net
-proc remove_delay_cell {inst} {
-    set input_net [[$inst findITerm A] getNet]
-    set output_net [[$inst findITerm X] getNet]
-    set loads {}
-    foreach iterm [$output_net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    odb::dbInst_destroy $inst
-    foreach iterm $loads {
-        $iterm connect $input_net
-    }
-    odb::dbNet_destroy $output_net
-}
 
 # Delay the spare branch to the mean of the other clk_core sinks
 proc spare_gap {} {
@@ -395,6 +541,54 @@ while {$spare_delays < 8 && $spare_gap > 0.1} {
     set spare_gap [spare_gap]
     incr spare_delays
     puts [format "cts: %s ahead of the spare branch, %.3f ns ahead of the other sinks" $best $spare_gap]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Delay the history SRAMs' branch to the mean of their address registers
+set history_address_pins {}
+set history_clock_pins {}
+foreach pair $history_gates {
+    set inst [lindex $pair 0]
+    lappend history_clock_pins [get_pins [$inst getName]/clk0]
+    lappend history_address_pins {*}[address_pins $inst]
+}
+proc history_gap {} {
+    global history_address_pins history_clock_pins
+    unset_timing_derate
+    set gap [expr {[mean_arrival $history_address_pins] - [mean_arrival $history_clock_pins]}]
+    apply_derates
+    return $gap
+}
+set history_delays 0
+set history_gap [history_gap]
+puts [format "cts: history SRAM clocks %.3f ns ahead of their address registers" $history_gap]
+while {$history_delays < 8 && $history_gap > 0.1} {
+    set best ""
+    set best_gap $history_gap
+    foreach cell $cfg_delay_cells {
+        insert_buffer -buffer_cell $cell -load_pins [list clk_core_history_root/A] \
+            -buffer_name clk_core_history_delay -net_name clk_core_history_delay \
+            -location [list [expr {[$root_box xMax] / double($dbu)}] [expr {[$root_box yMax] / double($dbu)}]]
+        estimate_parasitics -placement
+        set trial_gap [history_gap]
+        set inserted [[[[$block findInst clk_core_history_root] findITerm A] getNet] getFirstOutput]
+        if {abs($trial_gap) < abs($best_gap) - 0.02} {
+            set best $cell
+            set best_gap $trial_gap
+        }
+        remove_delay_cell [$inserted getInst]
+    }
+    if {$best eq ""} {
+        break
+    }
+    insert_buffer -buffer_cell $best -load_pins [list clk_core_history_root/A] \
+        -buffer_name clk_core_history_delay -net_name clk_core_history_delay \
+        -location [list [expr {[$root_box xMax] / double($dbu)}] [expr {[$root_box yMax] / double($dbu)}]]
+    estimate_parasitics -placement
+    set history_gap [history_gap]
+    incr history_delays
+    puts [format "cts: %s ahead of the history SRAM branch, %.3f ns ahead of their address registers" $best $history_gap]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -54,9 +54,38 @@ proc add_cluster {register} {
         }
         if {$best ne ""} {
             lassign $best name x y
+        } else {
+            lassign [edge_site $x $y] x y
         }
     }
     lappend clusters [list $x $y [expr {$core && [inside $x $y]}] $name]
+}
+
+# Find the site just inside the region's edge nearest a register along the axes
+# Used where no clk_core register inside the region lies within reach, as beside the class table's
+# macro in the west strip, so that a register there still has spare flip-flops within reach.
+proc edge_site {x y} {
+    global switch_x switch_y region reach
+    set radius [expr {$region - $reach / 30}]
+    set toward [expr {atan2($y - $switch_y, $x - $switch_x)}]
+    set best_x $x
+    set best_y $y
+    set best_distance 1.0e12
+    for {set step -90} {$step <= 90} {incr step} {
+        set angle [expr {$toward + $step * acos(-1) / 180.0}]
+        set site_x [expr {round($switch_x + $radius * cos($angle))}]
+        set site_y [expr {round($switch_y + $radius * sin($angle))}]
+        set distance [expr {abs($site_x - $x) + abs($site_y - $y)}]
+        if {$distance < $best_distance} {
+            set best_x $site_x
+            set best_y $site_y
+            set best_distance $distance
+        }
+    }
+    if {$best_distance > $reach} {
+        return [list $x $y]
+    }
+    return [list $best_x $best_y]
 }
 
 # Seed one cluster in each square of the grid, at the register nearest the centre of its registers
