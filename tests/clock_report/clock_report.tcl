@@ -19,6 +19,19 @@ set corner [input CLOCK_REPORT_CORNER ss_100C_1v60]
 set insertion_limit 3.5
 set skew_limit 0.6
 set crossing_limit 0.6
+# Sign-off's bound on a port register's offset from its clock's mean arrival
+set dem_offset_limit 0.5
+
+# SRAM wrappers by label
+set srams {
+    H0 u_guard_search.u_history0
+    H1 u_guard_search.u_history1
+    P0 u_bin_store.u_previous0
+    P1 u_bin_store.u_previous1
+    P2 u_bin_store.u_previous2
+    P3 u_bin_store.u_previous3
+    C  u_class_table.u_classes
+}
 
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
@@ -42,7 +55,7 @@ proc finish {} {
         close $::report
         exit 0
     }
-    note "clock report: FAIL ($::misses over a limit, $::unmeasured not measured)"
+    note "clock report: FAIL ($::misses missed, $::unmeasured not measured)"
     close $::report
     exit 1
 }
@@ -481,11 +494,14 @@ proc report_mode {mode port} {
         return
     }
     lassign $spread sinks earliest earliest_pin latest latest_pin
-    note [format "%s: insertion from %s to %d sinks, %.3f to %.3f ns (latest %s), limit %.1f ns: %s" \
-              $mode $port $sinks $earliest $latest $latest_pin $insertion_limit [verdict $latest $insertion_limit]]
+    note [format "%s: insertion from %s to %d sinks (%d SRAM clk0 among them), %.3f to %.3f ns (latest %s), limit %.1f ns: %s" \
+              $mode $port $sinks [sram_sinks] $earliest $latest $latest_pin $insertion_limit \
+              [verdict $latest $insertion_limit]]
     report_branch $mode $port $latest_pin $latest
 
     report_spares $mode
+    report_srams $mode
+    report_gates $mode
 
     unset_timing_derate
     lassign [sink_spread clk_core] sinks earliest earliest_pin latest latest_pin
@@ -540,12 +556,291 @@ proc report_crossing {} {
               $pairs $worst $worst_text $crossing_limit [verdict [expr {abs($worst)}] $crossing_limit]]
 }
 
+# Count the SRAMs' clk0 pins among the clk_core sinks, failing on any that is missing
+proc sram_sinks {} {
+    set names {}
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        dict set names [get_full_name $pin] 1
+    }
+    set found 0
+    foreach {label wrapper} $::srams {
+        if {[dict exists $names $wrapper.u_macro/clk0]} {
+            incr found
+        } else {
+            unmeasured "clk0 of $label ($wrapper.u_macro/clk0) is not a clk_core sink"
+        }
+    }
+    return $found
+}
+
+# Clock pins of the registers whose names start with a prefix
+proc register_pins {prefix} {
+    set pins {}
+    foreach cell [get_cells -quiet ${prefix}*] {
+        set pin [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+        if {[llength $pin] == 1} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Earliest and latest arrival over some clock pins, or nothing when one cannot be read
+proc arrival_range {pins what} {
+    if {[llength $pins] == 0} {
+        unmeasured "no $what"
+        return {}
+    }
+    set arrivals {}
+    foreach pin $pins {
+        set arrival [clock_arrival $pin]
+        if {$arrival eq ""} {
+            return {}
+        }
+        lappend arrivals $arrival
+    }
+    set arrivals [lsort -real $arrivals]
+    return [list [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
+# Each SRAM's clk0 beside its address and capture registers, and the cell that drives clk0
+# The clock tree stage makes each SRAM's own gate its clk0 leaf, so any other driver fails, once
+# for both modes.
+set wrong_drivers {}
+proc report_srams {mode} {
+    set rows {}
+    foreach {label wrapper} $::srams {
+        set macro_pin [get_pins -quiet $wrapper.u_macro/clk0]
+        if {[llength $macro_pin] != 1} {
+            unmeasured "no SRAM $label at $wrapper.u_macro"
+            continue
+        }
+        set clk0 [clock_arrival $macro_pin]
+        set address [arrival_range [register_pins $wrapper.request_address] "address registers of $label"]
+        set capture [arrival_range [register_pins $wrapper.read_data] "capture registers of $label"]
+        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $macro_pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            unmeasured "clk0 of $label has [llength $driver] drivers"
+            continue
+        }
+        if {$clk0 eq "" || [llength $address] == 0 || [llength $capture] == 0} {
+            continue
+        }
+        set driver_name [get_full_name $driver]
+        set driver_cell [get_property [get_cells -of_objects $driver] ref_name]
+        if {$driver_name eq "$wrapper.u_clock_gate.u_cell/GCLK" && [string match sky130_fd_sc_hd__sdlclkp_* $driver_cell]} {
+            set check "own gate"
+        } else {
+            set check "NOT ITS GATE"
+            if {![dict exists $::wrong_drivers $label]} {
+                incr ::misses
+                dict set ::wrong_drivers $label $driver_name
+            }
+        }
+        regsub {^sky130_fd_sc_hd__} $driver_cell {} driver_cell
+        lappend rows [list $label $clk0 {*}$address {*}$capture $driver_name $driver_cell $check]
+    }
+    if {[llength $rows] == 0} {
+        unmeasured "no SRAM clk0 could be read"
+        return
+    }
+
+    # Print one row for each SRAM
+    set name_width 12
+    foreach row $rows {
+        set name_width [expr {max($name_width, [string length [lindex $row 8]])}]
+    }
+    note [format "%s: SRAM clk0 beside address and capture registers, derated, %s" $mode $::corner]
+    set format "| %-5s | %7s | %-22s | %-22s | %-${name_width}s | %-10s | %-12s |"
+    note [format $format SRAM clk0 "address (ns)" "capture (ns)" "clk0 driver" cell check]
+    foreach row $rows {
+        lassign $row label clk0 address_count address_first address_last capture_count capture_first capture_last \
+            driver_name driver_cell check
+        note [format $format $label [format %.3f $clk0] \
+                  [format "%2d, %.3f to %.3f" $address_count $address_first $address_last] \
+                  [format "%2d, %.3f to %.3f" $capture_count $capture_first $capture_last] \
+                  $driver_name $driver_cell $check]
+    }
+}
+
+# Register and macro clock pins below a clock gate, through buffers and inverters
+# Gates below another gate are counted, not followed. Loads of cells without outputs, such as
+# antenna diodes, are no sinks.
+proc gate_sinks {gate} {
+    set sinks {}
+    set gates_below 0
+    set others {}
+    set queue [get_pins -of_objects $gate -filter "direction == output"]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue driver]
+        foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver] -filter "direction == input"] {
+            if {[get_property $load is_register_clock]} {
+                lappend sinks $load
+                continue
+            }
+            set cell [get_cells -of_objects $load]
+            set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+            set library_cell [get_property $cell liberty_cell]
+            if {[llength $outputs] == 0} {
+                continue
+            } elseif {[get_property $library_cell is_clock_gate]} {
+                incr gates_below
+            } elseif {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
+                lappend queue {*}$outputs
+            } else {
+                lappend others [get_full_name $load]
+            }
+        }
+    }
+    return [list $sinks $gates_below $others]
+}
+
+# Every clock gate cell with the count and arrivals of its sinks, derated
+proc report_gates {mode} {
+    set gates [get_cells -quiet -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*" *]
+    if {[llength $gates] == 0} {
+        unmeasured "no clock gate cell in the design"
+        return
+    }
+    set rows {}
+    foreach gate $gates {
+        set name [get_full_name $gate]
+        set output [get_pins -of_objects $gate -filter "direction == output"]
+        set output_arrival [clock_arrival $output]
+        lassign [gate_sinks $gate] sinks gates_below others
+        if {[llength $others] > 0} {
+            note "$mode: $name also drives [llength $others] pins that are no sinks, such as [lrange $others 0 2]"
+        }
+        set range [arrival_range $sinks "register or macro below $name"]
+        if {$output_arrival eq "" || [llength $range] == 0} {
+            continue
+        }
+        set clocks [lmap clock [get_property $output clocks] {get_name $clock}]
+        set cell [get_property $gate ref_name]
+        regsub {^sky130_fd_sc_hd__} $cell {} cell
+        lappend rows [list $name $cell [join $clocks ", "] $output_arrival $gates_below {*}$range]
+    }
+    if {[llength $rows] == 0} {
+        return
+    }
+
+    # Print one row for each gate
+    set name_width 12
+    foreach row $rows {
+        set name_width [expr {max($name_width, [string length [lindex $row 0]])}]
+    }
+    note [format "%s: %d clock gates and their sinks, derated, %s" $mode [llength $gates] $::corner]
+    set format "| %-${name_width}s | %-10s | %-8s | %7s | %11s | %5s | %8s | %8s |"
+    note [format $format "clock gate" cell clock output "gates below" sinks earliest latest]
+    foreach row [lsort -dictionary -index 0 $rows] {
+        lassign $row name cell clocks output_arrival gates_below count first last
+        note [format $format $name $cell $clocks [format %.3f $output_arrival] $gates_below $count \
+                  [format %.3f $first] [format %.3f $last]]
+    }
+}
+
+# clk_dem: each port register's offset from the mean arrival of every clk_dem flip-flop, without derates
+# The gated storage counts towards the mean. A port that is timed against another clock, or whose
+# first register is on another clock, is named and left out.
+proc report_dem {mode} {
+    global dem_offset_limit
+    unset_timing_derate
+    set clock [get_clocks -quiet clk_dem]
+    if {[llength $clock] == 0 || ![get_property $clock is_propagated]} {
+        unmeasured "no propagated clk_dem in the constraints"
+        return
+    }
+
+    # Mean over the rising-edge flip-flops, clock gates aside
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -rise_clock clk_dem -edge_triggered -clock_pins] {
+        set library_cell [get_property [get_cells -of_objects $pin] liberty_cell]
+        if {[tied $pin] || [get_property $library_cell is_clock_gate]} {
+            continue
+        }
+        set arrival [clock_arrival $pin]
+        if {$arrival eq ""} {
+            return
+        }
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    if {$count == 0} {
+        unmeasured "clk_dem reaches no flip-flop"
+        return
+    }
+    set mean [expr {$total / $count}]
+
+    # Port registers, from the paths of the demodulator inputs
+    set ports [get_ports -quiet -filter "direction == input" dem_*]
+    if {[llength $ports] == 0} {
+        unmeasured "no dem_* input ports"
+        return
+    }
+    set paths [find_timing_paths -from $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                   -unique_paths_to_endpoint]
+    set registers {}
+    foreach path $paths {
+        set port [get_full_name [get_property $path startpoint]]
+        set endpoint [get_full_name [get_property $path endpoint]]
+        set start_clock [get_property $path startpoint_clock]
+        if {$start_clock eq "" || $start_clock eq "NULL" || [get_name $start_clock] ne "clk_dem"} {
+            note "$mode: $port is not timed against clk_dem, so it is left out"
+            continue
+        }
+        set capture [register_clock_pin [get_property $path endpoint]]
+        if {[llength $capture] != 1} {
+            unmeasured "the path from $port ends at $endpoint, which is no register"
+            continue
+        }
+        set clocks [lmap clock [get_property $capture clocks] {get_name $clock}]
+        if {"clk_dem" ni $clocks} {
+            note "$mode: $port reaches [get_full_name $capture] on [join $clocks {, }], not on clk_dem, so it is left out"
+            continue
+        }
+        dict set registers [get_full_name $capture] $port
+    }
+    if {[dict size $registers] == 0} {
+        unmeasured "no clk_dem port register on a path from the dem_* inputs"
+        return
+    }
+
+    # Offsets, largest first
+    set rows {}
+    foreach {name port} $registers {
+        set arrival [clock_arrival [get_pins $name]]
+        if {$arrival eq ""} {
+            return
+        }
+        lappend rows [list $name $port $arrival [expr {$arrival - $mean}]]
+    }
+    set rows [lsort -real -decreasing -index 4 [lmap row $rows {linsert $row end [expr {abs([lindex $row 3])}]}]]
+    set worst [lindex $rows 0]
+    set offsets [lsort -real [lmap row $rows {lindex $row 3}]]
+    note [format "%s: clk_dem mean arrival %.3f ns over %d flip-flops, without derates, %s" $mode $mean $count $::corner]
+    note [format "%s: clk_dem port registers %d, offsets %.3f to %.3f ns (worst %s), limit %.1f ns: %s" \
+              $mode [llength $rows] [lindex $offsets 0] [lindex $offsets end] [lindex $worst 0] $dem_offset_limit \
+              [verdict [lindex $worst 4] $dem_offset_limit]]
+    set name_width 12
+    foreach row $rows {
+        set name_width [expr {max($name_width, [string length [lindex $row 0]])}]
+    }
+    set format "| %-${name_width}s | %-18s | %7s | %7s |"
+    note [format $format "port register" port arrival offset]
+    foreach row $rows {
+        lassign $row name port arrival offset
+        note [format $format $name $port [format %.3f $arrival] [format %+.3f $offset]]
+    }
+}
+
 # Acquisition: clk_core from clk_pll, and the register crossing
 set_mode acquisition
 read_sdc constraints/acquisition.sdc
 load_parasitics
 report_mode acquisition clk_pll
 report_crossing
+report_dem acquisition
 
 # Monitor: clk_core from clk_ref, in a scene of its own with the same libraries
 set libraries {}

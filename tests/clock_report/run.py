@@ -23,7 +23,8 @@ def layout_command():
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Report clk_core insertion and skew against their limits.")
+    parser = argparse.ArgumentParser(description="Report clk_core insertion and skew, the SRAM clocks, the clock gates "
+                                     "and the clk_dem port registers against their limits.")
     parser.add_argument("--db", default="build/flow/cts_trial.odb", help="database or DEF with a built clock tree")
     parser.add_argument("--spef", default="", help="extracted parasitics (default: estimated from the placement)")
     parser.add_argument("--corner", default="ss_100C_1v60", help="corner of the cell library, as the parasitics")
@@ -46,10 +47,8 @@ def main():
     except subprocess.TimeoutExpired:
         status = None
         text = ""
-    lines = [line for line in text.splitlines() if "clock report" in line or ": insertion" in line
-             or ": without derates" in line or "crossing" in line or "root inverter" in line
-             or "latest branch" in line or "pin to leg gate" in line or line.startswith("|")
-             or "Error" in line or "ERROR" in line]
+    lines = [line for line in text.splitlines() if "clock report" in line
+             or line.startswith(("acquisition:", "monitor:", "|")) or "Error" in line or "ERROR" in line]
     for line in lines:
         print(line)
     verdicts = [line for line in text.splitlines() if line.startswith("clock report: PASS")
