@@ -181,3 +181,9 @@ standby-signoff-run:
 standby-power: $(KIT_VIEWS)
 	python3 tests/records/standby_power.py --signoff $(STANDBY_SIGNOFF) --run "$(RECORD_RUN)" \
 	    --work build/standby_power --out build/standby_power/standby_power.rst
+
+# Acquisition power by unit and by class from the block's run, with the same tables, each against run 17
+.PHONY: acquisition-power
+acquisition-power: $(KIT_VIEWS)
+	python3 tests/records/standby_power.py --configuration acquisition --signoff $(SIGNOFF_OUT) --run "$(RECORD_RUN)" \
+	    --work build/acquisition_power --out build/acquisition_power/acquisition_power.rst

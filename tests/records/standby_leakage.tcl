@@ -1,6 +1,6 @@
 # Leakage of every instance at one corner
 
-foreach name {LEAKAGE_LIBERTY LEAKAGE_SRAM_LIBERTY LEAKAGE_DB LEAKAGE_ACTIVITY LEAKAGE_OUT} {
+foreach name {LEAKAGE_LIBERTY LEAKAGE_SRAM_LIBERTY LEAKAGE_LEFS LEAKAGE_DEF LEAKAGE_ACTIVITY LEAKAGE_OUT} {
     if {![info exists ::env($name)]} {
         puts "leakage: FAIL: $name is not set"
         exit 1
@@ -9,13 +9,26 @@ foreach name {LEAKAGE_LIBERTY LEAKAGE_SRAM_LIBERTY LEAKAGE_DB LEAKAGE_ACTIVITY L
 
 if {[catch {
     # Read the corner's cells, the SRAM's only view and the layout
+    # The sign-off run's database is of another schema than the router reads, so its DEF is read.
     read_liberty $::env(LEAKAGE_LIBERTY)
     read_liberty $::env(LEAKAGE_SRAM_LIBERTY)
-    read_db $::env(LEAKAGE_DB)
+    foreach lef $::env(LEAKAGE_LEFS) {
+        read_lef $lef
+    }
+    read_def $::env(LEAKAGE_DEF)
     puts "leakage: read [llength [sta::network_leaf_instances]] instances"
 
     # Annotate the run's activity
-    # The annotation file fills an array in the namespace ::so and then sets each pin from it.
+    # The annotation file fills an array in the namespace ::so and then sets each pin and port from it
+    # through two setters that the router lacks. They are defined here with its own command, which takes
+    # transitions per ns where the file gives them per second.
+    set_cmd_units -time ns
+    proc ::sta::set_power_pin_activity {pin density duty} {
+        set_power_activity -pins $pin -density [expr {$density * 1.0e-9}] -duty $duty
+    }
+    proc ::sta::set_power_input_port_activity {port density duty} {
+        set_power_activity -input_ports $port -density [expr {$density * 1.0e-9}] -duty $duty
+    }
     namespace eval ::so {}
     source $::env(LEAKAGE_ACTIVITY)
 
