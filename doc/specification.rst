@@ -230,12 +230,12 @@ The core stops the clock of every part that has no work on a given edge. Release
      - the switch controller's search enable, and ``guard_enable`` for the guard search, or the core reset
      - the search units' registers (release 1.0)
    * - SRAM gate of P0 to P3 and C (``u_clock_gate`` in each SRAM wrapper)
-     - the macro's ``clk0`` pin, fed from the net of its address registers' branch two inverters above their leaf
+     - the macro's ``clk0`` pin, fed from the ungated tree two inverters above the leaf that the tree builder gave it, with a delay cell where ``clk0`` would come early
      - ``clk_core``
      - the wrapper's registered select, the signal that drives ``csb0``
      - the macro's ``clk0`` alone
    * - SRAM gate of H0 and H1
-     - the macro's ``clk0`` pin, fed from the nearest net of the ungated ``clk_core`` tree with the registers' polarity
+     - the macro's ``clk0`` pin, on a branch of their own from the ``clk_core`` root net, balanced to their address registers by delay cells at its root
      - ``clk_core``, ungated
      - the registered select and the guard search's clock enable
      - the macro's ``clk0`` alone
@@ -243,9 +243,9 @@ The core stops the clock of every part that has no work on a given edge. Release
      - the middle of the word's registers
      - ``clk_dem``
      - the write of that word (``store`` with the write pointer at the word)
-     - one stored word, 37 registers in the bin FIFO and 20 in the sample FIFO
+     - one stored word: of its 37 and 20 bits, synthesis keeps the 27 and 2 that the core reads
 
-The SRAM gate's enable is the select that the macro itself samples at the same edge, so the macro sees an edge exactly when it is selected, and the gate adds no state and no timing exception. Port 1's clock stays tied low. The history SRAMs' address registers run on the guard search's gated clock, so their gates take the guard search's clock enable into their own enable and hang on the ungated tree. No SRAM clock passes two gates in series. The gate is the macro's clock leaf, and its delay takes the place of two tree inverters, so ``clk0`` arrives with its address and capture registers. The clock tree stage fails if a ``clk0`` is not driven by its own gate.
+The SRAM gate's enable is the select that the macro itself samples at the same edge, so the macro sees an edge exactly when it is selected, and the gate adds no state and no timing exception. Port 1's clock stays tied low. The history SRAMs' address registers run on the guard search's gated clock, so their gates take the guard search's clock enable into their own enable and take the ungated clock. No SRAM clock passes two gates in series. The gate is the macro's clock leaf. The tree is built to the gates at the ``clk0`` pins, and each gate of P0 to P3 and C is then moved up its branch to the net two inverters above its leaf, so that its delay takes the place of theirs and ``clk0`` arrives with its address and capture registers. In the ungated tree the two history gates, the only ungated sinks in the east column, drew the tree out and made it 0.39 ns later than the gated trees, so they hang on a branch of their own from the root net instead. The clock tree stage fails if a ``clk0`` is not driven by its own gate.
 
 The FIFO word gates replace each stored word's write enable. The pointers, the Gray-coded crossing, the synchronizers and the port registers stay on the ungated ``clk_dem`` tree. The tree stage balances the gated storage against those port registers, so that they stay within the 0.5 ns of ``clk_dem``'s mean arrival that sign-off allows for registers on port paths.
 
@@ -273,20 +273,25 @@ The FIFO word gates replace each stored word's write enable. The pointers, the G
 
 The SRAM and FIFO storage gates need no reset term, because their registers have no reset. A gate on registers with a reset must take ``reset | enable``, as the search units' gates do, so that a synchronous reset still reaches them. The spare cells' clock branch stays ungated. Its 62 flip-flops arrive at 3.16 to 3.40 ns at ss, and a gate at its root would put them over the insertion bound, for 0.31 mW that the standby goal does not need.
 
-The expected savings come from run 17's figures at tt. The SRAM's Liberty charges the same energy on every clock edge, selected or not, about 27.6 pJ, so a gate removes the macro's power on every edge with no access.
+The expected savings come from run 17's per-instance figures at tt, which a power run of release 1.3's commit reproduces to every digit. The SRAM's Liberty charges the same energy on every clock edge, selected or not, about 27.6 pJ, so a gate removes the macro's power on every edge with no access. In acquisition the limits add a fixed 5 mW for each SRAM beside the Liberty's figure, which no gate changes. A word gate draws the clock pin of one cell on every ``clk_dem`` edge in place of those of its word's registers.
 
 .. list-table::
    :header-rows: 1
 
    * - Gate
      - Standby (run 17, 11.10 mW)
-     - Acquisition (run 17, 117.8 mW)
+     - Acquisition (run 17, 117.80 mW)
    * - SRAM gates
-     - 3.17 mW, the macros' edges with no access (P1 to P3 0.663 mW each, P0 0.551 mW, C 0.635 mW)
-     - at least 6.2 mW, since the mode 1 workload never selects P1 to P3 and each macro draws 2.07 mW at 75 MHz when clocked on every edge, plus the edges with no access of P0, C, H0 and H1
-   * - FIFO word gates
-     - about 1.5 mW of the bin FIFO's 1.73 mW, the share of its 16 stored words among its registers on ``clk_dem``, and little of the sample FIFO's 0.27 mW; each gate then draws the clock pin of one cell on every ``clk_dem`` edge
-     - 15 of every 16 stored words' clock edges, since one word takes each write
+     - 3.17 mW, the macros' edges with no access: P1 to P3 0.663 mW each, P0 0.551 mW (selected on 16.9% of edges), C 0.635 mW (4.2%), and H0 and H1 already stopped with the guard search
+     - 12.20 mW: P1 to P3 2.07 mW each, never selected by the mode 1 workload, H0 and H1 1.49 mW each (28.4%), C 1.86 mW (10.6%), P0 1.18 mW (43.3%)
+   * - Bin FIFO word gates
+     - about 1.2 mW of the 1.40 mW that its 432 stored registers draw, less the 16 gates' clock pins
+     - about 1.3 mW of the 1.54 mW of its stored registers, less the gates
+   * - Sample FIFO word gates
+     - little or nothing: synthesis keeps 2 of the 20 bits of each word, since the guard search takes only the signs, and those 32 registers draw 0.10 mW, about what 16 gates draw
+     - the same, 0.11 mW of stored registers
+
+Together these predict about 6.7 mW in standby and about 104 mW in acquisition.
 
 Standby power must be at most 7.5 mW at tt over the ``standby`` run's window, and release 1.4 aims at 6.5 mW. Acquisition power must be at most 114.0 mW at tt over the ``workload`` run up to ``acquisition_to_ns``. No class but the SRAMs may rise in acquisition without a stated cause.
 
@@ -367,7 +372,7 @@ The base layout carries spare cells, so that a fault found after the base layers
 
 A cluster holds 16 cells with its flip-flops and 14 without. The flow places a cluster at the register nearest the middle of each 300 um square of the core that holds registers, and then adds one at each register that still has no cluster within 300 um, measured along the axes. The 300 um follow from the slow corner. Setup allows far more: a new path from a register to its cluster and back, through three spare gates with the cluster's buffer driving the way back, arrives after 2.6 ns at 400 um each way and leaves about 10 ns of slack in acquisition, against the release's +0.94 ns. The specification's slew limit of 1 ns sets the reach instead. A one-drive register's output (``sdfxtp_1``) reaches 300 um with a 0.83 ns rising edge and 400 um with 1.09 ns, so 300 um leaves room for the loads that it drives already. Spare gates of one drive reach about 100 um (NOR) to 200 um (NAND) within the limit, so a change drives any longer wire from the cluster's buffer.
 
-Spare flip-flops stand only in clusters placed at a ``clk_core`` sink within 1.35 mm of the switch, inside the ``clk_core`` region of the floorplan (a ``clk_core`` register near the region's edge takes its cluster at the nearest ``clk_core`` register inside), so that their clock pins are on the ungated ``clk_core`` tree from the start and a change adds no sink to the tree. Clusters at other registers (the west strip's ``clk_dem`` logic) hold gates only. Every ``clk_core`` register has a cluster with flip-flops within 300 um, and every other register a cluster of gates. On the layout of release 1.3 that gives 35 clusters, 31 of them with flip-flops, and 552 cells, which is 1.2% of the 46,300 logic cells. The clusters follow the registers' places, so another placement gives another count (32 clusters and 506 cells on the release 1.2 base). A change of a flag or a decode takes one cluster, and a larger one can draw on neighbouring clusters, since most registers reach two.
+Spare flip-flops stand only in clusters placed at a ``clk_core`` sink within 1.35 mm of the switch, inside the ``clk_core`` region of the floorplan (a ``clk_core`` register near the region's edge takes its cluster at the nearest ``clk_core`` register inside, or, where none lies within 300 um, at the site just inside the region's edge nearest it), so that their clock pins are on the ungated ``clk_core`` tree from the start and a change adds no sink to the tree. Clusters at other registers (the west strip's ``clk_dem`` logic) hold gates only. Every ``clk_core`` register has a cluster with flip-flops within 300 um, and every other register a cluster of gates. On the layout of release 1.3 that gives 35 clusters, 31 of them with flip-flops, and 552 cells, which is 1.2% of the 46,300 logic cells. The clusters follow the registers' places, so another placement gives another count (32 clusters and 506 cells on the release 1.2 base). A change of a flag or a decode takes one cluster, and a larger one can draw on neighbouring clusters, since most registers reach two.
 
 The spare flip-flops hang on a branch of their own from the root net. Built together with the other ungated sinks, spares spread over the core drew that tree out, and the tree builder balanced all of it to them, which raised the latest sink by 0.35 ns. On their own branch, whose root buffer stands beside the root inverter, they arrive within 0.1 ns of the mean of the other ``clk_core`` sinks, and the flow adds delay cells at that root if they come earlier. The spare gates and tie cells are kept through every repair (dont_touch), and the flip-flops, which the tree builder must be free to reach, are left to it. No spare flip-flop is on a scan chain until a change uses it. The change then stitches it into a chain of ``clk_core`` flip-flops beside it.
 
