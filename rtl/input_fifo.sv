@@ -19,7 +19,7 @@ module input_fifo #(
 
   localparam int DEPTH = 16;
 
-  logic [WIDTH-1:0] memory [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] memory;
 
   // write side
   logic             input_valid;
@@ -132,8 +132,11 @@ module input_fifo #(
   assign drop = input_valid & ~write_in_reset & full;
 
   // Clock each word only on its write
+  // Each word is a register of its own, since an array written on 16 clocks
+  // reads as a memory with 16 write ports.
   for (genvar word = 0; word < DEPTH; word++) begin : g_word
-    logic word_clk;
+    logic             word_clk;
+    logic [WIDTH-1:0] stored;
 
     clock_gate u_clock_gate (
       .clk         (write_clk),
@@ -143,8 +146,10 @@ module input_fifo #(
     );
 
     always_ff @(posedge word_clk) begin
-      memory[word] <= input_data;
+      stored <= input_data;
     end
+
+    assign memory[word] = stored;
   end
 
   // Clear the write pointer only while the read side is known to be in reset
