@@ -125,6 +125,13 @@ owncheck:
 	        --spef $(SIGNOFF_OUT)/parasitics/$$corner.spef --out $(OWNCHECK_DIR)/clock_report/clock_report_$$corner.rpt; \
 	done
 
+# Each clock gate's sinks and share of edges in both power windows, from the sign-off runs' activity
+GATING_OUT ?= build/gating/gating.rst
+
+.PHONY: gating
+gating:
+	python3 tests/gating/run.py --acquisition $(SIGNOFF_OUT) --standby $(STANDBY_SIGNOFF) --out $(GATING_OUT)
+
 # The README's picture of the repaired layout
 .PHONY: layout-picture
 layout-picture: $(FLOW_RESULTS)/eco.def
@@ -149,7 +156,8 @@ records:
 
 # The whole sign-off run of the repaired layout with the block's configuration and with the standby
 # configuration, side by side; the first is followed by the project's own checks and the hand-off views
-# with their check and the test top, the second by the standby power breakdown; any failing fails
+# with their check and the test top, the second by the standby power breakdown, and both by the gating
+# check and the acquisition power breakdown; any failing fails
 FINAL_LAYOUT ?= $(FLOW_RESULTS)/eco.def $(FLOW_RESULTS)/eco.gds
 STANDBY_CONFIG := signoff/$(TOP)_standby.toml
 STANDBY_SIGNOFF := build/signoff/$(TOP)_standby
@@ -157,7 +165,8 @@ STANDBY_SIGNOFF := build/signoff/$(TOP)_standby
 # The sub-make keeps the sign-off command off the line that calls it, so that make -n only prints it
 .PHONY: signoff signoff-base signoff-standby signoff-run standby-signoff-run
 signoff: $(SYNTH_NETLIST) $(FINAL_LAYOUT) $(KIT_VIEWS)
-	$(MAKE) -k -j2 signoff-base signoff-standby
+	$(MAKE) -k -j2 signoff-base signoff-standby && runs=0 || runs=1; \
+	$(MAKE) -k gating acquisition-power; exit $$runs
 
 signoff-base:
 	$(MAKE) -k -j1 signoff-run owncheck handoff-check test-top
