@@ -795,7 +795,7 @@ def build_tables(run, configuration):
 
     # Power by class
     by_class = sums(instances, instances, classes)
-    srams = sorted((key for key in by_class if key.startswith("SRAM ")),
+    srams = sorted((key for key in by_class if key.startswith("SRAM ") and key.split()[1] in SRAM_ORDER),
                    key=lambda key: SRAM_ORDER.index(key.split()[1]))
     tables["class"] = []
     for key in CLASS_ORDER + srams:
