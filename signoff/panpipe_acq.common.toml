@@ -88,7 +88,7 @@ reason = "reset request and acknowledge of each FIFO side, held until the other 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_*_fifo.memory"]
+from = ["u_*_fifo.g_word[*].stored"]
 reason = "FIFO words are read only behind the synchronized write pointer, so each is stable when it is taken"
 
 [[crossing]]
