@@ -462,7 +462,7 @@ def boundary_sdc(sdc_lines, side):
         if words[0] in ("set_clock_uncertainty", "set_driving_cell", "set_input_transition"):
             continue
         if words[0] in ("set_input_delay", "set_output_delay"):
-            line = re.sub(r"-reference_pin \[get_pins \{[^}]*\}\]\s*", "", line)
+            line = re.sub(r"-reference_pin \[get_pins (?:\{[^}]*\}|[^\s\]]+)\]\s*", "", line)
             line = re.sub(r"(-(?:max|min)) \S+", r"\1 0", line)
             if master:
                 line = line.replace("-clock clk_core", f"-clock {master}")
