@@ -58,9 +58,9 @@ The pin placement table of the interface page gives the edge and layer of every 
 Power
 -----
 
-The block's grid is met1 rails, met4 straps at a pitch of 27.14 um and horizontal met5 straps 1.6 um wide at a pitch of 27.2 um for each net, ``VSS`` and ``VDD`` alternating 13.6 um apart, with the lowest ``VSS`` strap centred 19.04 um above the die's south edge. The supply pins are the ends of the met5 straps at the west and east edges, and each net also has a pin along its lowest met5 strap. Join the block from your own grid on met5 at both edges, or with vias from a layer above onto the straps. The static drop inside the block, fed at all its met5 pins, is 0.38% of the supply (6.90 mV) in acquisition (run 17), with 5 mW for each SRAM, about an eighth of the 3% that the specification allows, and 0.04% (0.77 mV) in standby, so your grid may use the rest up to its pins.
+The block's grid is met1 rails, met4 straps at a pitch of 27.14 um and horizontal met5 straps 1.6 um wide at a pitch of 27.2 um for each net, ``VSS`` and ``VDD`` alternating 13.6 um apart, with the lowest ``VSS`` strap centred 19.04 um above the die's south edge. The supply pins are the ends of the met5 straps at the west and east edges, and each net also has a pin along its lowest met5 strap. Join the block from your own grid on met5 at both edges, or with vias from a layer above onto the straps. The static drop inside the block, fed at all its met5 pins, is 0.30% of the supply (5.35 mV) in acquisition (run 19), with 5 mW for each SRAM, about a tenth of the 3% that the specification allows, and 0.03% (0.49 mV) in standby, so your grid may use the rest up to its pins.
 
-For the chip's power budget, take the figures below. Acquisition is the bench's workload at 75 MHz up to its line ``FIGURE acquisition_to_ns``, 26.3 ms (run 17, the block's configuration). Standby is the bench's ``standby`` run over its 1 ms window in monitor (run 17, the standby configuration): ``clk_core`` on ``clk_ref`` at 24 MHz, ``clk_pll`` and ``clk_cfg`` stopped, the search units gated, the demodulator presenting one bin and one sample in eight ``clk_dem`` cycles, and the TMCC decoder searching for frame sync. Both come from the Liberty of the typical corner with the extracted parasitics and the activity of a simulation of the final netlist without delays, so glitches are left out. The SRAMs' share is what their typical Liberty gives for their activity.
+For the chip's power budget, take the figures below. Acquisition is the bench's workload at 75 MHz up to its line ``FIGURE acquisition_to_ns``, 26.3 ms (run 19, the block's configuration). Standby is the bench's ``standby`` run over its 1 ms window in monitor (run 19, the standby configuration): ``clk_core`` on ``clk_ref`` at 24 MHz, ``clk_pll`` and ``clk_cfg`` stopped, the search units gated, the demodulator presenting one bin and one sample in eight ``clk_dem`` cycles, and the TMCC decoder searching for frame sync. Both come from the Liberty of the typical corner with the extracted parasitics and the activity of a simulation of the final netlist without delays, so glitches are left out. The SRAMs' share is what their typical Liberty gives for their activity.
 
 .. list-table::
    :header-rows: 1
@@ -70,20 +70,20 @@ For the chip's power budget, take the figures below. Acquisition is the bench's 
      - Of which leakage
      - Budget at 1.95 V
    * - Acquisition
-     - 117.8 mW
-     - 0.125 mW
-     - 138.6 mW
+     - 104.2 mW
+     - 0.125 mW at tt, 0.495 mW at ss (1.60 V, 100 C), 0.126 mW at ff
+     - 122.7 mW
    * - Standby
-     - 11.10 mW
-     - 0.125 mW at tt, 0.493 mW at ss (1.60 V, 100 C), 0.125 mW at ff
-     - 13.4 mW
+     - 6.19 mW
+     - 0.125 mW at tt, 0.494 mW at ss, 0.126 mW at ff
+     - 7.6 mW
 
-The budget column scales the dynamic part with the square of the supply, since only the typical corner's power was computed, and adds the leakage at ss, the hot corner. The SRAMs have a typical view only, so their 0.124 mW of leakage is the same at every corner. In acquisition the SRAMs draw 49.6 mW and the clock tree 17.2 mW. In standby the SRAMs draw 3.44 mW of the 11.10 mW, 3.17 mW of it on clock edges with no access, because their Liberty charges every edge whether the SRAM is selected or not.
+The budget column scales the dynamic part with the square of the supply, since only the typical corner's power was computed, and adds the leakage at ss, the hot corner. The SRAMs have a typical view only, so their 0.124 mW of leakage is the same at every corner. Each SRAM's clock is gated, so it draws power only on the edges on which it is selected. In acquisition the SRAMs draw 37.5 mW, of which 35.0 mW is the specification's fixed 5 mW for each SRAM that the sign-off limits add, and the clock network 17.3 mW. In standby the SRAMs draw 0.27 mW of the 6.19 mW, and the clock tree, the spare branch and the clock gates 2.17 mW. Release 1.3 gave 117.8 mW and 11.10 mW (run 17). The run record of run 19 breaks both figures down by unit and by class.
 
 Clocks at the pins
 ------------------
 
-The clock tree page gives the insertion delay of ``clk_core`` from ``clk_pll`` and ``clk_ref`` to every sink at each corner. The timing models carry the delay from each clock pin to the registers at the ports, given in the table as the models carry them (run 17, from the hand-off check). The early end of ``clk_pll`` is the switch's own synchronizers on that leg. Balance your tree to these delays, or time with propagated clocks, where the models' arcs include them.
+The clock tree page gives the insertion delay of ``clk_core`` from ``clk_pll`` and ``clk_ref`` to every sink at each corner. The timing models carry the delay from each clock pin to the registers at the ports, given in the table as the models carry them (run 19, from the hand-off check). The early end of ``clk_pll`` is the switch's own synchronizers on that leg. Balance your tree to these delays, or time with propagated clocks, where the models' arcs include them.
 
 .. list-table::
    :header-rows: 1
@@ -92,24 +92,24 @@ The clock tree page gives the insertion delay of ``clk_core`` from ``clk_pll`` a
      - ss_100C_1v60 (ns)
      - ff_n40C_1v95 (ns)
    * - ``clk_pll``, acquisition
-     - 1.346 to 3.065
-     - 0.503 to 1.166
+     - 1.346 to 3.000
+     - 0.503 to 1.145
    * - ``clk_ref``, monitor
-     - 2.094 to 3.076
-     - 0.818 to 1.167
+     - 2.775 to 3.004
+     - 1.033 to 1.143
    * - ``clk_cfg``, both
-     - 3.013 to 3.116
-     - 1.138 to 1.188
+     - 2.892 to 2.951
+     - 1.088 to 1.112
    * - ``clk_dem``, both
-     - 1.881 to 1.985
-     - 0.723 to 0.777
+     - 2.290 to 2.389
+     - 0.850 to 0.879
 
 Every port is timed against its clock's arrival at the register nearest the mean arrival of the block's tree, so a top tree that reaches the pin early by that insertion delay sees the budgets as the constraints give them. The demodulator's inputs hold by 0.105 ns at ff with a minimum input delay of 0 ns (``dem_bin_index[3]``, run 17), so their data may change up to 0.105 ns earlier than that budget assumes. Every output is driven by a register of the block.
 
 Clock and port budgets of the top
 ---------------------------------
 
-The register crossing between ``clk_cfg`` and ``clk_core`` is timed as synchronous, so your tree must bring the rising edge of ``clk_cfg`` to its pin close to that of ``clk_pll`` at its pin. The table gives the allowed arrival difference, ``clk_cfg`` less ``clk_pll``, at each corner. Inside it the clock skew at the crossing's register pairs stays within 0.6 ns, and the crossing's setup and hold are met in both directions with the block's derates and uncertainties. At ss both edges are set by the crossing skew, and at ff by hold in each direction. The difference must fall inside the window at every corner that you sign off, so in practice keep it between -0.15 and +0.18 ns.
+The register crossing between ``clk_cfg`` and ``clk_core`` is timed as synchronous, so your tree must bring the rising edge of ``clk_cfg`` to its pin close to that of ``clk_pll`` at its pin. The table gives the allowed arrival difference, ``clk_cfg`` less ``clk_pll``, at each corner. Inside it the clock skew at the crossing's register pairs stays within 0.6 ns, and the crossing's setup and hold are met in both directions with the block's derates and uncertainties. At ss both edges are set by the crossing skew, and at ff by hold in each direction. The difference must fall inside the window at every corner that you sign off, so in practice keep it between -0.15 and +0.30 ns.
 
 .. list-table::
    :header-rows: 1
@@ -119,24 +119,24 @@ The register crossing between ``clk_cfg`` and ``clk_core`` is timed as synchrono
      - Maximum (ns)
      - Set by
    * - ``ss_100C_1v60``
-     - -0.61
-     - +0.42
+     - -0.53
+     - +0.55
      - crossing skew at both edges
    * - ``ff_n40C_1v95``
      - -0.15
-     - +0.18
+     - +0.30
      - hold from ``clk_cfg`` to ``clk_core``, and from ``clk_core`` to ``clk_cfg``
 
-The models cannot carry the bounds on ``dem_slow_ack`` and ``core_rst_n``, so set them in your constraints. Drive ``dem_slow_ack`` straight from a register on ``clk_dem``, because it enters a synchronizer and must never glitch, and bound the path from that register to the pin by 10.35 ns. The block uses 2.98 ns at ss of the 13.333 ns that its constraints give the crossing, and the figure also allows for the model's setup arc at the pin, which the timer subtracts from the bound. Bound ``core_rst_n`` by 10.81 ns from your reset source to the pin, since the block's worst delay from the pin is 2.52 ns at ss in acquisition. Deassertion is synchronized inside the block, so neither pin needs a hold or removal check. In the constraints of a top whose block instance is ``u_block``::
+The models cannot carry the bounds on ``dem_slow_ack`` and ``core_rst_n``, so set them in your constraints. Drive ``dem_slow_ack`` straight from a register on ``clk_dem``, because it enters a synchronizer and must never glitch, and bound the path from that register to the pin by 10.64 ns. The block uses 1.62 ns at ss of the 13.333 ns that its constraints give the crossing, and the figure also allows for the model's setup arc at the pin, which the timer subtracts from the bound. Bound ``core_rst_n`` by 9.72 ns from your reset source to the pin, since the block's worst delay from the pin is 3.61 ns at ss, to the clock switch's reset mux of the ``clk_ref`` leg. Deassertion is synchronized inside the block, so neither pin needs a hold or removal check. In the constraints of a top whose block instance is ``u_block``::
 
-   set_max_delay 10.35 -ignore_clock_latency -from [get_clocks clk_dem] -to [get_pins u_block/dem_slow_ack]
+   set_max_delay 10.64 -ignore_clock_latency -from [get_clocks clk_dem] -to [get_pins u_block/dem_slow_ack]
    set_false_path -hold -from [get_clocks clk_dem] -to [get_pins u_block/dem_slow_ack]
-   set_max_delay 10.81 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_block/core_rst_n]
+   set_max_delay 9.72 -ignore_clock_latency -from [get_ports core_rst_n] -to [get_pins u_block/core_rst_n]
    set_false_path -hold -from [get_ports core_rst_n] -to [get_pins u_block/core_rst_n]
 
 Note that an asynchronous clock group between ``clk_dem`` and the block's clocks removes the first bound (OpenSTA then finds no path to the pin), so separate those clocks by false paths between them instead.
 
-``make handoff-budget`` derived these figures in run 17 from the hand-off netlist, parasitics and constraints (``tests/handoff/clock_budget.py``). It times the flat block with a source latency on ``clk_cfg`` at each edge of the window and a little beyond it, where a check must fail, and times a small top around each model with the two bounds.
+``make handoff-budget`` derived these figures in run 19 from the hand-off netlist, parasitics and constraints (``tests/handoff/clock_budget.py``). It times the flat block with a source latency on ``clk_cfg`` at each edge of the window and a little beyond it, where a check must fail, and times a small top around each model with the two bounds.
 
 Hand-off views
 --------------
@@ -163,12 +163,12 @@ Hand-off views
 
 Time the models with your own 5% cell derate on the block's instance, as on any cell, because their delay arcs carry no derate while their setup and hold arcs carry the block's. The models cannot carry the bounds on ``dem_slow_ack``, which crosses into ``clk_core``, and ``core_rst_n``, so bound those in your constraints. The kit's SRAM Liberty limits the address and mask pins to a 0.04 ns slew, which no cell drives at the slow corner, and the block was signed off against 1.0 ns there.
 
-The hand-off check compares each model's port timing with the flat block on the same netlist and parasitics. A model may give a port up to 25 ps more slack than the flat block, half of the 50 ps hold uncertainty, and up to 100 ps less, a quarter of the 0.40 ns setup uncertainty at 75 MHz. In run 17 the models came within -75.1 to +4.8 ps of the flat block over 562 port checks in each mode and corner, and their clock insertion within 3.3 ps.
+The hand-off check compares each model's port timing with the flat block on the same netlist and parasitics. A model may give a port up to 25 ps more slack than the flat block, half of the 50 ps hold uncertainty, and up to 100 ps less, a quarter of the 0.40 ns setup uncertainty at 75 MHz. In run 19 the models came within -68.8 to +5.6 ps of the flat block over 562 port checks in each mode and corner, and their clock insertion within 5.0 ps.
 
 Routed test top
 ---------------
 
-``make test-top`` builds a small top that stands for the chip, from the hand-off folder alone (``tests/handoff/top``). It places the block from its abstract and a stand-in of the PLL in the keep-out, makes ``clk_cfg`` with a divide-by-two register beside the block's north pins, and gives every data port a register on its clock. Its grid joins the block's met5 straps at both edges and the stand-in's supply, the tree builder makes its clock trees, and the router leaves no violation and no open net. It is timed with propagated clocks and its extracted parasitics in both functional modes at ss and ff, once with the timing models and once flat, with the final netlist and the sign-off SPEF under the block's instance. Setup and hold are positive on both sides, the models come within -75.6 to +8.1 ps of the flat timing at the block's pins, and the ``clk_cfg`` edge arrives 0.011 ns after the ``clk_pll`` edge at ss and 0.053 ns before it at ff, inside the windows above. These figures are from run 17.
+``make test-top`` builds a small top that stands for the chip, from the hand-off folder alone (``tests/handoff/top``). It places the block from its abstract and a stand-in of the PLL in the keep-out, makes ``clk_cfg`` with a divide-by-two register beside the block's north pins, and gives every data port a register on its clock. Its grid joins the block's met5 straps at both edges and the stand-in's supply, the tree builder makes its clock trees, and the router leaves no violation and no open net. It is timed with propagated clocks and its extracted parasitics in both functional modes at ss and ff, once with the timing models and once flat, with the final netlist and the sign-off SPEF under the block's instance. Setup and hold are positive on both sides, the models come within -69.1 to +10.2 ps of the flat timing at the block's pins, and the ``clk_cfg`` edge arrives 0.114 ns after the ``clk_pll`` edge at ss and 0.018 ns before it at ff, inside the windows above. These figures are from run 19.
 
 .. image:: test_top.png
    :alt: Routed test top with the block, the PLL stand-in in the keep-out and the ring of port registers

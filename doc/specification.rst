@@ -271,7 +271,7 @@ The FIFO word gates replace each stored word's write enable. The pointers, the G
      - no edge, since a FIFO in reset stores nothing
      - unchanged, since ``clk_dem`` runs on
 
-The SRAM and FIFO storage gates need no reset term, because their registers have no reset. A gate on registers with a reset must take ``reset | enable``, as the search units' gates do, so that a synchronous reset still reaches them. The spare cells' clock branch stays ungated. Its 62 flip-flops arrive at 3.16 to 3.40 ns at ss, and a gate at its root would put them over the insertion bound, for 0.31 mW that the standby goal does not need.
+The SRAM and FIFO storage gates need no reset term, because their registers have no reset. A gate on registers with a reset must take ``reset | enable``, as the search units' gates do, so that a synchronous reset still reaches them. The spare cells' clock branch stays ungated. In release 1.3 its 62 flip-flops arrived at 3.16 to 3.40 ns at ss, and a gate at its root would have put them over the insertion bound, for 0.31 mW that the standby goal does not need. In release 1.4 its 64 flip-flops arrive at 3.09 to 3.19 ns and draw 0.28 mW in standby.
 
 The expected savings come from run 17's per-instance figures at tt, which a power run of release 1.3's commit reproduces to every digit. The SRAM's Liberty charges the same energy on every clock edge, selected or not, about 27.6 pJ, so a gate removes the macro's power on every edge with no access. In acquisition the limits add a fixed 5 mW for each SRAM beside the Liberty's figure, which no gate changes. A word gate draws the clock pin of one cell on every ``clk_dem`` edge in place of those of its word's registers.
 
@@ -302,7 +302,7 @@ The outline is a 1.25:1 rectangle less a square keep-out at its northeast corner
 
 The clock sets the floorplan. ``clk_pll`` enters near (2.1, 2.14) mm and ``clk_ref`` on the south edge, and ``clk_core`` may take at most 3.5 ns from either pin through the switch to any sink. A buffered clock wire costs about 0.4 to 0.55 ns per mm at ss, the switch about 0.6 ns, and the unit clock gates and leaf levels about 1.2 ns. With the switch near (1.6, 1.1) mm the path from ``clk_pll`` has 1.5 mm of trunk (0.7 ns), the switch (0.6 ns), at most 1.4 mm of tree to the farthest sink (0.65 ns) and 1.2 ns of gates and leaves, 3.15 ns in all, which leaves 0.35 ns. From ``clk_ref``, 1.1 mm below the switch, the total is about 2.95 ns. Every ``clk_core`` sink (flops, clock gates and the SRAMs' ``clk0`` pins) therefore lies within about 1.4 mm of the switch, and the west strip holds only ``clk_dem`` logic.
 
-The two search-unit clock gates clock three quarters of the ``clk_core`` sinks, so their branches set the insertion. In the layout each gate stands in the middle of its registers and hangs directly on the root net, and the ungated part of the tree grows from a clock inverter of its own behind a clock buffer halfway from the root, which brings its latest branch just ahead of the gated ones. Port 1 of each SRAM has its clock held low, so that only ``clk0`` joins the tree. Each pin reaches its leg gate through two clock inverters, one at the pin and one halfway, and the leg gates are four-drive cells, so that the gate sees a sharp edge. On the signed-off layout the worst insertion from ``clk_ref`` at ss splits into 0.49 ns from the pin to the leg gate, 0.77 ns through the switch and 2.16 ns from the root inverter to the latest sink, 3.42 ns in all. The clock tree page gives the figures at each corner.
+The two search-unit clock gates clock three quarters of the ``clk_core`` sinks, so their branches set the insertion. In the layout each gate stands in the middle of its registers and hangs directly on the root net, and the ungated part of the tree grows from a clock inverter of its own behind a clock buffer halfway from the root, which brings its latest branch just ahead of the gated ones. Port 1 of each SRAM has its clock held low, so that only ``clk0`` joins the tree. Each pin reaches its leg gate through two clock inverters, one at the pin and one halfway, and the leg gates are four-drive cells, so that the gate sees a sharp edge. On the signed-off layout of release 1.4 the worst insertion from ``clk_ref`` at ss splits into 0.48 ns from the pin to the leg gate, 0.81 ns through the switch and 2.06 ns from the root inverter to the latest sink, 3.345 ns in all. The clock tree page gives the figures at each corner.
 
 ::
 
@@ -372,7 +372,7 @@ The base layout carries spare cells, so that a fault found after the base layers
 
 A cluster holds 16 cells with its flip-flops and 14 without. The flow places a cluster at the register nearest the middle of each 300 um square of the core that holds registers, and then adds one at each register that still has no cluster within 300 um, measured along the axes. The 300 um follow from the slow corner. Setup allows far more: a new path from a register to its cluster and back, through three spare gates with the cluster's buffer driving the way back, arrives after 2.6 ns at 400 um each way and leaves about 10 ns of slack in acquisition, against the release's +0.94 ns. The specification's slew limit of 1 ns sets the reach instead. A one-drive register's output (``sdfxtp_1``) reaches 300 um with a 0.83 ns rising edge and 400 um with 1.09 ns, so 300 um leaves room for the loads that it drives already. Spare gates of one drive reach about 100 um (NOR) to 200 um (NAND) within the limit, so a change drives any longer wire from the cluster's buffer.
 
-Spare flip-flops stand only in clusters placed at a ``clk_core`` sink within 1.35 mm of the switch, inside the ``clk_core`` region of the floorplan (a ``clk_core`` register near the region's edge takes its cluster at the nearest ``clk_core`` register inside, or, where none lies within 300 um, at the site just inside the region's edge nearest it), so that their clock pins are on the ungated ``clk_core`` tree from the start and a change adds no sink to the tree. Clusters at other registers (the west strip's ``clk_dem`` logic) hold gates only. Every ``clk_core`` register has a cluster with flip-flops within 300 um, and every other register a cluster of gates. On the layout of release 1.3 that gives 35 clusters, 31 of them with flip-flops, and 552 cells, which is 1.2% of the 46,300 logic cells. The clusters follow the registers' places, so another placement gives another count (32 clusters and 506 cells on the release 1.2 base). A change of a flag or a decode takes one cluster, and a larger one can draw on neighbouring clusters, since most registers reach two.
+Spare flip-flops stand only in clusters placed at a ``clk_core`` sink within 1.35 mm of the switch, inside the ``clk_core`` region of the floorplan (a ``clk_core`` register near the region's edge takes its cluster at the nearest ``clk_core`` register inside, or, where none lies within 300 um, at the site just inside the region's edge nearest it), so that their clock pins are on the ungated ``clk_core`` tree from the start and a change adds no sink to the tree. Clusters at other registers (the west strip's ``clk_dem`` logic) hold gates only. Every ``clk_core`` register has a cluster with flip-flops within 300 um, and every other register a cluster of gates. On the layout of release 1.4 that gives 34 clusters, 32 of them with flip-flops, and 540 cells, which is 1.2% of the 46,200 placed cells. The clusters follow the registers' places, so another placement gives another count (35 clusters and 552 cells in release 1.3, 32 and 506 on the release 1.2 base). A change of a flag or a decode takes one cluster, and a larger one can draw on neighbouring clusters, since most registers reach two.
 
 The spare flip-flops hang on a branch of their own from the root net. Built together with the other ungated sinks, spares spread over the core drew that tree out, and the tree builder balanced all of it to them, which raised the latest sink by 0.35 ns. On their own branch, whose root buffer stands beside the root inverter, they arrive within 0.1 ns of the mean of the other ``clk_core`` sinks, and the flow adds delay cells at that root if they come earlier. The spare gates and tie cells are kept through every repair (dont_touch), and the flip-flops, which the tree builder must be free to reach, are left to it. No spare flip-flop is on a scan chain until a change uses it. The change then stitches it into a chain of ``clk_core`` flip-flops beside it.
 
