@@ -73,7 +73,7 @@ The clock gates of the two search units take their enable from a register of the
      - edge m + 18, where m is the first edge from the ``clk_pll`` leg. That edge is the first to sample the leg states as ``clk_pll`` on and ``clk_ref`` off, because the ``clk_pll`` leg's state rises at the falling edge before it. ``dem_slow_request`` falls on the same edge m + 18.
      - every edge from m + 19 on
 
-Outside the core reset the enable stays low while ``clk_core`` runs from ``clk_ref``, so the search units get no edge between these two.
+Outside the core reset the enable stays low while ``clk_core`` runs from ``clk_ref``, so the search units get no edge between these two. Each SRAM's ``clk0`` and each stored word of the two FIFOs has a clock gate of its own as well, enabled by its access, and the section Clock gating and power gives them.
 
 In test mode the ``clk_ref`` leg is forced on and the ``clk_pll`` leg off, and three test clock muxes put ``clk_ref`` at the roots of the ``clk_dem`` tree, the ``clk_cfg`` tree and the few flops of the ``clk_pll`` leg.
 
