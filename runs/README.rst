@@ -177,3 +177,21 @@ Each row is one layout or synthesis run that decided something; its record is th
      - none
      - 0
      - as run 17
+   * - 19 release 1.4: clock gates for the SRAMs and the FIFO storage
+     - 4f543f1
+     - GDS, repair, sign-off with both configurations (SIGNOFF PASS), own checks, gating check, hand-off (check rerun after a fix of its SDC reader), budgets, routed test top, power breakdowns
+     - +1.263
+     - 0
+     - +0.107 at ff; +0.099 in shift, +0.107 in monitor
+     - none; test top none
+     - 0; test top 0 (router)
+     - 47.8%, 35,918 cells at synthesis, 540 spare cells
+   * - 20 release 1.4 bars, both configurations
+     - c0593b0 (4f543f1 with run 19's recorded figures)
+     - sign-off of both configurations with the release bars (SIGNOFF PASS)
+     - +1.263
+     - 0
+     - +0.107 at ff; +0.099 in shift, +0.107 in monitor
+     - none
+     - 0
+     - as run 19
