@@ -1,7 +1,7 @@
 Run 19: release 1.4, standby power recovery
 ===========================================
 
-``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6`` ran on a fresh clone of 4f543f1 with an empty ``build/``. It synthesized the RTL with the SRAM and FIFO storage clock gates, laid out the block on the outline of the RTL freeze with its spare cells, repaired it, and signed off the one layout with the block's configuration and with the standby configuration side by side, each followed by the project's own checks and breakdowns. The whole make took 92 minutes, with six threads for each sign-off run. Two earlier makes were stopped and are recorded below with what they found. The repaired DEF has the SHA-256 ``6151fbc1ce76f9f0...`` in this build and in the clone of 426df41 before it, since the flow's inputs did not change between them.
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_JOBS=6`` ran on a fresh clone of 4f543f1 with an empty ``build/``. It synthesized the RTL with the SRAM and FIFO storage clock gates, laid out the block on the outline of the RTL freeze with its spare cells, repaired it, and signed off the one layout with the block's configuration and with the standby configuration side by side, each followed by the project's own checks and breakdowns. The whole make took 92 minutes, with six threads for each sign-off run. Three earlier makes on fresh clones were stopped: two in their layout stages, when the gating check and a fix of the power breakdown landed, and one of 426df41 in its sign-off runs, which is recorded below with what it found. The repaired DEF has the SHA-256 ``6151fbc1ce76f9f0...`` in this build and in the clone of 426df41 before it, since the flow's inputs did not change between them.
 
 How the layout came to be
 -------------------------
