@@ -1,16 +1,17 @@
 # Acquisition mode
 
 set constraints_dir [file dirname [info script]]
+source $constraints_dir/grade.tcl
 
 # clk_pll, the receiver PLL
-create_clock -name clk_pll -period 13.333 [get_ports clk_pll]
-set_clock_uncertainty -setup 0.40 [get_clocks clk_pll]
+create_clock -name clk_pll -period $pll_period [get_ports clk_pll]
+set_clock_uncertainty -setup $pll_uncertainty [get_clocks clk_pll]
 
 # clk_cfg is clk_pll divided by two outside the block with its rising edges aligned, so it is created
 # as a synchronous clock of twice the period. The register crossing between clk_cfg and clk_core is
 # then timed as it stands, in one clk_pll period, with no exception.
-create_clock -name clk_cfg -period 26.666 -waveform {0 13.333} [get_ports clk_cfg]
-set_clock_uncertainty -setup 0.80 [get_clocks clk_cfg]
+create_clock -name clk_cfg -period $cfg_period -waveform [list 0 $cfg_half] [get_ports clk_cfg]
+set_clock_uncertainty -setup $cfg_uncertainty [get_clocks clk_cfg]
 
 # clk_ref, the crystal reference
 create_clock -name clk_ref -period 41.666 [get_ports clk_ref]
@@ -24,8 +25,8 @@ set_clock_uncertainty -setup 0.46 [get_clocks clk_dem]
 # switch, which also stops clk_ref from the other leg there
 create_generated_clock -name clk_core -combinational -source [get_ports clk_pll] -master_clock clk_pll \
     [get_pins u_clock_switch.u_root/Y]
-set_clock_uncertainty -setup 0.40 [get_clocks clk_core]
-set core_period 13.333
+set_clock_uncertainty -setup $pll_uncertainty [get_clocks clk_core]
+set core_period $pll_period
 
 # Hold uncertainty
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -42,28 +43,28 @@ source $constraints_dir/functional_ports.tcl
 
 # The demodulator's FIFOs cross between clk_dem and clk_core through Gray pointers and two-stage
 # synchronizers, and their words are qualified by those pointers. Bound each crossing by the shorter
-# period, with no hold check, since the two clocks are asynchronous.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_dem] -to [get_clocks clk_core]
+# period, clk_pll's at either grade, with no hold check, since the two clocks are asynchronous.
+set_max_delay $pll_period -ignore_clock_latency -from [get_clocks clk_dem] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_dem] -to [get_clocks clk_core]
 # Read pointers and reset handshakes back to the write sides, bounded as above
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_dem]
+set_max_delay $pll_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_dem]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_dem]
 
 # The switch's leg states, the select and the reset generated on clk_ref reach the clk_pll leg and
 # the core through synchronizers. clk_ref is asynchronous to clk_pll, so each crossing is bounded by
 # one clk_pll period with no hold check.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_ref] -to [get_clocks {clk_pll clk_core}]
+set_max_delay $pll_period -ignore_clock_latency -from [get_clocks clk_ref] -to [get_clocks {clk_pll clk_core}]
 set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks {clk_pll clk_core}]
 # The clk_pll leg's state and the switch controller's handshakes back to clk_ref, bounded as above
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks {clk_pll clk_core}] -to [get_clocks clk_ref]
+set_max_delay $pll_period -ignore_clock_latency -from [get_clocks {clk_pll clk_core}] -to [get_clocks clk_ref]
 set_false_path -hold -from [get_clocks {clk_pll clk_core}] -to [get_clocks clk_ref]
 
 # The switch's ready flag on clk_ref reaches the register port through a synchronizer. Bound it by
 # the clk_cfg period, with no hold check.
-set_max_delay 26.666 -ignore_clock_latency -from [get_clocks clk_ref] -to [get_clocks clk_cfg]
+set_max_delay $cfg_period -ignore_clock_latency -from [get_clocks clk_ref] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_cfg]
 
 # core_rst_n is asynchronous. It clears the switch directly and the rest through reset
 # synchronizers, so its paths are bounded by one clk_pll period with no removal check.
-set_max_delay 13.333 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $pll_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

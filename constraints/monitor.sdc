@@ -1,11 +1,13 @@
 # Monitor mode
 
 set constraints_dir [file dirname [info script]]
+source $constraints_dir/grade.tcl
 
 # clk_cfg is stopped in this mode, but it is still created at its running period, so that the
-# register port is timed for the moment the host starts it again
-create_clock -name clk_cfg -period 26.666 -waveform {0 13.333} [get_ports clk_cfg]
-set_clock_uncertainty -setup 0.80 [get_clocks clk_cfg]
+# register port is timed for the moment the host starts it again, at the grade's period: the host
+# starts it before the core is back on clk_pll
+create_clock -name clk_cfg -period $cfg_period -waveform [list 0 $cfg_half] [get_ports clk_cfg]
+set_clock_uncertainty -setup $cfg_uncertainty [get_clocks clk_cfg]
 
 # clk_ref, the crystal reference
 create_clock -name clk_ref -period 41.666 [get_ports clk_ref]
@@ -50,20 +52,20 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_dem]
 
 # The switch's ready flag on clk_ref reaches the register port through a synchronizer. Bound it by
 # the clk_cfg period, with no hold check.
-set_max_delay 26.666 -ignore_clock_latency -from [get_clocks clk_ref] -to [get_clocks clk_cfg]
+set_max_delay $cfg_period -ignore_clock_latency -from [get_clocks clk_ref] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_ref] -to [get_clocks clk_cfg]
 
 # clk_cfg and clk_core are asynchronous in this mode. The switch request and the register port's
 # reset state reach clk_core through synchronizers, and the register port forwards no access while
 # the switch status shows clk_ref, so the register crossing itself is static. Bound every path by
 # one clk_pll period, as in acquisition, with no hold check.
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
+set_max_delay $pll_period -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 # The switch status back to clk_cfg through synchronizers, and the static read data, bounded as above
-set_max_delay 13.333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
+set_max_delay $pll_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
 # core_rst_n is asynchronous. It clears the switch directly and the rest through reset
 # synchronizers, so its paths are bounded by one clk_pll period with no removal check.
-set_max_delay 13.333 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $pll_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]

@@ -5,18 +5,8 @@ patience = 3
 # clk_pll and clk_cfg come from one PLL, clk_cfg divided by two with its edges aligned
 related_clocks = [["clk_pll", "clk_cfg"]]
 
-# Modes, the main one first
-[[mode]]
-name = "acquisition"
-sdc = ["constraints/acquisition.sdc"]
-
-[[mode]]
-name = "monitor"
-sdc = ["constraints/monitor.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# The modes and their constraints follow the speed grade: signoff/panpipe_acq.grade_75.toml and
+# signoff/panpipe_acq.grade_fast.toml
 
 # The specification gives no port budget in shift. The tester's inputs and outputs are timed on
 # clk_ref at a fifth of the shift period, the budget that constraints/shift.sdc sets.

@@ -1,4 +1,4 @@
-include = ["signoff/panpipe_acq.limits.toml", "signoff/panpipe_acq.common.toml"]
+include = ["signoff/panpipe_acq.limits.toml", "signoff/panpipe_acq.common.toml", "signoff/panpipe_acq.grade_75.toml"]
 design = "design.json"
 
 # The repaired layout that the layout checks read; CI points it at the placed design
