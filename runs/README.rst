@@ -195,3 +195,12 @@ Each row is one layout or synthesis run that decided something; its record is th
      - none
      - 0
      - as run 19
+   * - 21 release 1.4's layout at the faster grade's constraints
+     - d6075ca (layout of run 19)
+     - timing only: sign-off's constraints, slack, clocks and electrical checks with the faster configuration, and the failing endpoints by unit and class
+     - -1.726 at 10.254 ns (+1.263 at 13.333 ns)
+     - -584.8 (734 endpoints)
+     - as run 19
+     - as run 19
+     - as run 19
+     - as run 19
