@@ -6,6 +6,7 @@ module register_port_tb;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
+  localparam int SEARCH_SPAN = 64;
 
   logic         clk_pll = 1'b0;
   logic         clk_cfg = 1'b0;
@@ -127,6 +128,18 @@ module register_port_tb;
     end
   end
 
+  // Form the SEARCH reset value of a search of plus or minus SEARCH_SPAN bins,
+  // which starts at the lowest offset and takes as many passes as it needs
+  function automatic logic [31:0] search_reset(input int candidates);
+    int offsets;
+    logic [3:0] passes;
+    logic [7:0] first_offset;
+    offsets = 2 * SEARCH_SPAN + 1;
+    passes = 4'((offsets + candidates - 1) / candidates);
+    first_offset = 8'(-SEARCH_SPAN);
+    return {20'd0, passes, first_offset};
+  endfunction
+
   task automatic check(input logic condition, input string what);
     if (!condition) begin
       errors++;
@@ -245,7 +258,8 @@ module register_port_tb;
     axi_read(12'h000, value, response);
     check(response == OKAY && value == 32'h5041_4351, $sformatf("ID reads %h", value));
     axi_read(12'h008, value, response);
-    check(response == OKAY && value == 32'h0000_05C0, $sformatf("SEARCH resets to %h", value));
+    check(response == OKAY && value == search_reset(dut.CANDIDATES),
+          $sformatf("SEARCH resets to %h, want %h", value, search_reset(dut.CANDIDATES)));
     axi_write(12'h004, 32'h0000_0006, 4'hF, response);
     check(response == OKAY, "CONTROL write");
     axi_read(12'h004, value, response);
