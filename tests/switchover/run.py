@@ -15,6 +15,7 @@ ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
 TOP = "switchover_tb"
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
+DEFAULT_PERIOD_NS = 13.333
 
 
 def make_variable(name):
@@ -50,6 +51,13 @@ def write_file_list(path, netlist, replacements, flop_delay):
     return missing
 
 
+def period(text):
+    value = float(text)
+    if value <= 0.0:
+        raise argparse.ArgumentTypeError(f"a clk_pll period must be positive, not {text} ns")
+    return value
+
+
 def run(command, log, timeout):
     """Run a command, echo its progress lines and keep its output; None on a time-out."""
     print("switchover: " + " ".join(command), flush=True)
@@ -78,6 +86,9 @@ def main():
     parser.add_argument("--verilator", action="store_true", help="run in Verilator instead of the simulator")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--rounds", type=int, default=22)
+    parser.add_argument("--period-ns", type=period, default=DEFAULT_PERIOD_NS,
+                        help="clk_pll period in ns, clk_cfg at twice it (default 13.333, the 75 MHz grade; "
+                             "10.254 for the faster grade)")
     parser.add_argument("--flop-delay", action="store_true",
                         help="give every flop 1 ns from clock to output (UNIT_DELAY), for a netlist with a clock tree")
     parser.add_argument("--timeout", type=int, default=3600, help="wall-clock limit in seconds")
@@ -88,7 +99,8 @@ def main():
 
     netlist = Path(args.netlist).resolve() if args.netlist else None
     name = ("netlist" if netlist else "rtl") + ("_verilator" if args.verilator else "")
-    work = Path(args.out) if args.out else ROOT / "build" / "owncheck" / "switchover" / name
+    folder = name if args.period_ns == DEFAULT_PERIOD_NS else f"{name}_{args.period_ns:g}ns"
+    work = Path(args.out) if args.out else ROOT / "build" / "owncheck" / "switchover" / folder
     work = work if work.is_absolute() else ROOT / work
     work.mkdir(parents=True, exist_ok=True)
     replacements = dict(item.split("=", 1) for item in args.replace)
@@ -100,7 +112,8 @@ def main():
         print("switchover: missing " + ", ".join(missing))
         print("0 passed, 1 failed")
         return 1
-    plusargs = [f"+seed={args.seed}", f"+rounds={args.rounds}"]
+    plusargs = [f"+seed={args.seed}", f"+rounds={args.rounds}", f"+period_ns={args.period_ns:g}"]
+    print(f"switchover {name}: clk_pll {args.period_ns:g} ns, clk_cfg {2 * args.period_ns:g} ns", flush=True)
 
     # Build and run
     log = work / "run.log"
@@ -132,10 +145,14 @@ def main():
         print(f"switchover: the simulation exited with {status}, {assertion_errors} error reports in {log}")
     if not summaries:
         print("switchover: no summary line")
+    clock_line = f"clk_pll {args.period_ns:.3f} ns"
+    clock_seen = clock_line in text
+    if not clock_seen:
+        print(f"switchover: the test did not report '{clock_line}'")
     passed = int(summaries[-1].group(1)) if summaries else 0
     failed = int(summaries[-1].group(2)) if summaries else 0
     failed += assertion_errors
-    good = status == 0 and summaries and failed == 0 and passed > 0
+    good = status == 0 and summaries and failed == 0 and passed > 0 and clock_seen
     if not good and failed == 0:
         failed = 1
     print(f"switchover {name}: {'PASS' if good else 'FAIL'}")

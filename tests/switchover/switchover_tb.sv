@@ -7,9 +7,7 @@ module switchover_tb;
 
   import panpipe_bench_pkg::*;
 
-  localparam realtime PLL_HIGH_NS = 6.667;
-  localparam realtime PLL_LOW_NS = 6.666;
-  localparam realtime PLL_PERIOD_NS = PLL_HIGH_NS + PLL_LOW_NS;
+  localparam real     DEFAULT_PLL_PERIOD_NS = 13.333;
   localparam realtime REF_PERIOD_NS = 41.666;
   localparam realtime REF_HALF_NS = 20.833;
   localparam realtime DEM_HALF_NS = 7.690;
@@ -39,6 +37,9 @@ module switchover_tb;
   realtime ref_start;
   realtime dem_start;
   realtime shortest_pll_phase;
+  real     pll_period;
+  realtime pll_high;
+  realtime pll_low;
 
   // resets and test inputs
   logic        core_rst_n;
@@ -284,7 +285,7 @@ module switchover_tb;
     period_index = longint'($floor((now - ref_start - follow_offset) / REF_PERIOD_NS));
     base = ref_start + real'(period_index) * REF_PERIOD_NS + follow_offset;
     for (int step = 0; step < 3; step++) begin
-      candidate = base + real'(step) * PLL_PERIOD_NS;
+      candidate = base + real'(step) * pll_period;
       if (candidate >= now - TOLERANCE_NS) begin
         return candidate;
       end
@@ -304,7 +305,7 @@ module switchover_tb;
       if (pll_mode == PLL_STOP && !clk_cfg) begin
         pll_stopped = 1;
         wait (pll_mode != PLL_STOP);
-        #(real'($urandom_range(13333, 1)) / 1000.0);
+        #(real'($urandom_range($rtoi(pll_period * 1000.0 + 0.5), 1)) / 1000.0);
         pll_stopped = 0;
       end
       if (pll_mode == PLL_FOLLOW) begin
@@ -313,9 +314,9 @@ module switchover_tb;
       end
       clk_pll = 1;
       clk_cfg = !clk_cfg;
-      #(PLL_HIGH_NS);
+      #(pll_high);
       clk_pll = 0;
-      #(PLL_LOW_NS);
+      #(pll_low);
     end
   end
 
@@ -376,7 +377,7 @@ module switchover_tb;
         end
       end else begin
         core_phases++;
-        if (phase < PLL_LOW_NS - TOLERANCE_NS) begin
+        if (phase < pll_low - TOLERANCE_NS) begin
           short_phases++;
           if (short_phases <= 10) begin
             $display("%t clk_core %s phase of %0.3f ns", $realtime, core_clock ? "low" : "high", phase);
@@ -573,7 +574,7 @@ module switchover_tb;
     int      operations;
     int      count;
     logic [31:0] value;
-    finish = $realtime + real'(core_cycles) * PLL_PERIOD_NS;
+    finish = $realtime + real'(core_cycles) * pll_period;
     operations = 0;
     while (operations < 3 || $realtime < finish) begin
       case ($urandom_range(3, 0))
@@ -717,7 +718,7 @@ module switchover_tb;
   task automatic directed_switch(input bit falling, input string where);
     realtime lead;
     string   edge_name;
-    follow_offset = enable_delay + (falling ? DIRECTED_LEAD_NS - PLL_HIGH_NS : DIRECTED_LEAD_NS);
+    follow_offset = enable_delay + (falling ? DIRECTED_LEAD_NS - pll_high : DIRECTED_LEAD_NS);
     pll_mode = PLL_FOLLOW;
     wait_cfg(4);
     lead_to_rise = -1.0;
@@ -731,7 +732,7 @@ module switchover_tb;
     check(lead > DIRECTED_LEAD_NS - 0.002 && lead < DIRECTED_LEAD_NS + 0.002,
           $sformatf("%s: the clk_pll edge came %0.3f ns after the enable fell, not %0.3f ns", where, lead,
                     DIRECTED_LEAD_NS));
-    check(window_shortest_low >= PLL_LOW_NS - TOLERANCE_NS,
+    check(window_shortest_low >= pll_low - TOLERANCE_NS,
           $sformatf("%s: clk_core low phase of %0.3f ns at the switch", where, window_shortest_low));
     pll_mode = PLL_RUN;
   endtask
@@ -756,6 +757,14 @@ module switchover_tb;
     if (!$value$plusargs("rounds=%d", rounds)) begin
       rounds = 22;
     end
+
+    // Split the clk_pll period as the top-level testbench does, high phase rounded to 1 ps. The
+    // phase rule below is judged against the shorter phase of this period.
+    if (!$value$plusargs("period_ns=%f", pll_period)) begin
+      pll_period = DEFAULT_PLL_PERIOD_NS;
+    end
+    pll_high = $floor(pll_period * 500.0 + 0.5) / 1000.0;
+    pll_low = pll_period - pll_high;
     void'($urandom(seed));
     pll_mode = PLL_RUN;
     follow_offset = 0.0;
@@ -773,8 +782,9 @@ module switchover_tb;
     switches_to_pll = 0;
     class_pointer = 9'd0;
     control_value = 32'd0;
-    $display("%t switchover: seed %0d, %0d rounds, clk_pll %0.3f/%0.3f ns, clk_ref %0.3f ns, clk_dem %0.3f ns",
-             $realtime, seed, rounds, PLL_HIGH_NS, PLL_LOW_NS, REF_PERIOD_NS, 2.0 * DEM_HALF_NS);
+    $display("%t switchover: seed %0d, %0d rounds, clk_pll %0.3f ns (%0.3f/%0.3f), clk_cfg %0.3f ns, clk_ref %0.3f ns, clk_dem %0.3f ns",
+             $realtime, seed, rounds, pll_period, pll_high, pll_low, 2.0 * pll_period, REF_PERIOD_NS,
+             2.0 * DEM_HALF_NS);
 
     // Reset every domain
     wait_ref(8);
@@ -859,7 +869,8 @@ module switchover_tb;
              $realtime, shortest_gap_to_pll, shortest_gap_to_ref);
     check(short_phases == 0 && shortest_core_high >= shortest_pll_phase - TOLERANCE_NS
           && shortest_core_low >= shortest_pll_phase - TOLERANCE_NS,
-          $sformatf("%0d clk_core phases shorter than clk_pll's %0.3f ns", short_phases, shortest_pll_phase));
+          $sformatf("%0d clk_core phases shorter than clk_pll's %0.3f ns (%0.3f ns measured)", short_phases, pll_low,
+                    shortest_pll_phase));
     check(unknown_core_edges == 0, $sformatf("clk_core was unknown %0d times", unknown_core_edges));
     check(slow_violations == 0, $sformatf("the demodulator model broke the standby rate %0d times", slow_violations));
     check(u_host.errors == 0, $sformatf("the host model saw %0d protocol errors: %s", u_host.errors,

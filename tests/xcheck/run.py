@@ -14,6 +14,7 @@ ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 RUNS = {"clocks": [], "pll_stopped": ["+pll_stopped"]}
+DEFAULT_PERIOD_NS = 13.333
 
 
 def simulator():
@@ -40,7 +41,14 @@ def write_file_list(path, netlist, replacements, flop_delay):
     return [line.split()[-1] for line in lines if not line.startswith("+") and not Path(line.split()[-1]).exists()]
 
 
-def run_one(name, plusargs, file_list, work, timeout):
+def period(text):
+    value = float(text)
+    if value <= 0.0:
+        raise argparse.ArgumentTypeError(f"a clk_pll period must be positive, not {text} ns")
+    return value
+
+
+def run_one(name, plusargs, file_list, work, timeout, clock_line):
     log = work / f"{name}.log"
     command = simulator() + ["-f", str(file_list)] + plusargs
     print(f"xcheck: run {name}: " + " ".join(command), flush=True)
@@ -69,7 +77,10 @@ def run_one(name, plusargs, file_list, work, timeout):
         print(f"xcheck: run {name} exited with {status}")
     if not summaries:
         print(f"xcheck: run {name} printed no summary")
-    if (status != 0 or not summaries or passed == 0) and failed == 0:
+    clock_seen = clock_line in text
+    if not clock_seen:
+        print(f"xcheck: run {name} did not report '{clock_line}'")
+    if (status != 0 or not summaries or passed == 0 or not clock_seen) and failed == 0:
         failed = 1
     return passed, failed
 
@@ -79,6 +90,9 @@ def main():
     parser.add_argument("--netlist", help="gate-level netlist of panpipe_acq (default: the RTL)")
     parser.add_argument("--flop-delay", action="store_true",
                         help="give every flop 1 ns from clock to output (UNIT_DELAY), for a netlist with a clock tree")
+    parser.add_argument("--period-ns", type=period, default=DEFAULT_PERIOD_NS,
+                        help="clk_pll period in ns, clk_cfg at twice it (default 13.333, the 75 MHz grade; "
+                             "10.254 for the faster grade)")
     parser.add_argument("--timeout", type=int, default=1200, help="wall-clock limit of each run in seconds")
     parser.add_argument("--replace", action="append", default=[], metavar="FILE=OTHER",
                         help="compile OTHER in place of the RTL file FILE")
@@ -87,7 +101,8 @@ def main():
 
     netlist = Path(args.netlist).resolve() if args.netlist else None
     name = "netlist" if netlist else "rtl"
-    work = Path(args.out) if args.out else Path("build/owncheck/xcheck") / name
+    folder = name if args.period_ns == DEFAULT_PERIOD_NS else f"{name}_{args.period_ns:g}ns"
+    work = Path(args.out) if args.out else Path("build/owncheck/xcheck") / folder
     work = work if work.is_absolute() else ROOT / work
     work.mkdir(parents=True, exist_ok=True)
 
@@ -99,10 +114,14 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
+    # Run both cases at the grade's clk_pll period
+    print(f"xcheck {name}: clk_pll {args.period_ns:g} ns, clk_cfg {2 * args.period_ns:g} ns", flush=True)
+    clock = [f"+period_ns={args.period_ns:g}"]
     passed = 0
     failed = 0
     for run_name, plusargs in RUNS.items():
-        run_passed, run_failed = run_one(run_name, plusargs, file_list, work, args.timeout)
+        run_passed, run_failed = run_one(run_name, clock + plusargs, file_list, work, args.timeout,
+                                         f"clk_pll {args.period_ns:.3f} ns")
         print(f"xcheck {name} {run_name}: {run_passed} passed, {run_failed} failed", flush=True)
         passed += run_passed
         failed += run_failed

@@ -7,8 +7,7 @@ module xcheck_tb;
 
   import panpipe_bench_pkg::*;
 
-  localparam realtime PLL_HIGH_NS = 6.667;
-  localparam realtime PLL_LOW_NS = 6.666;
+  localparam real     DEFAULT_PLL_PERIOD_NS = 13.333;
   localparam realtime REF_HALF_NS = 20.833;
   localparam realtime DEM_HALF_NS = 7.690;
   localparam realtime SAMPLE_STEP_NS = 1.0;
@@ -22,6 +21,9 @@ module xcheck_tb;
   logic clk_dem;
   bit   pll_run;
   bit   pll_stopped_in_reset;
+  real     pll_period;
+  realtime pll_high;
+  realtime pll_low;
 
   logic        core_rst_n;
   logic        dem_rst_n;
@@ -201,9 +203,9 @@ module xcheck_tb;
       wait (pll_run);
       clk_pll = 1;
       clk_cfg = !clk_cfg;
-      #(PLL_HIGH_NS);
+      #(pll_high);
       clk_pll = 0;
-      #(PLL_LOW_NS);
+      #(pll_low);
     end
   end
 
@@ -323,6 +325,13 @@ module xcheck_tb;
     passed = 0;
     failed = 0;
     pll_stopped_in_reset = $test$plusargs("pll_stopped");
+
+    // Split the clk_pll period as the top-level testbench does, high phase rounded to 1 ps
+    if (!$value$plusargs("period_ns=%f", pll_period)) begin
+      pll_period = DEFAULT_PLL_PERIOD_NS;
+    end
+    pll_high = $floor(pll_period * 500.0 + 0.5) / 1000.0;
+    pll_low = pll_period - pll_high;
     run_name = pll_stopped_in_reset ? "clk_pll and clk_cfg held low through reset" : "all clocks running";
     pll_run = !pll_stopped_in_reset;
     core_rst_n = 0;
@@ -339,7 +348,8 @@ module xcheck_tb;
     dem_bin_q = '0;
     dem_bin_index = '0;
     dem_slow_ack = 0;
-    $display("%t xcheck: %s", $realtime, run_name);
+    $display("%t xcheck: %s, clk_pll %0.3f ns (%0.3f high), clk_cfg %0.3f ns", $realtime, run_name, pll_period,
+             pll_high, 2.0 * pll_period);
 
     // Hold every reset, then release each on its own clock
     repeat (6) @(posedge clk_ref);
