@@ -41,7 +41,9 @@ if {[llength $hand_cells]} {
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # Build, with the stages that guide the equivalence check
-synthesize -stages $output_dir/stages
+# High effort met the faster grade's period at placement, where medium missed it by 0.44 ns, with
+# 968 cells fewer.
+synthesize -effort high -stages $output_dir/stages
 report_results
 report_cell_usage > $output_dir/cells.txt
 report_design_area > $output_dir/area.txt
