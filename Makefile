@@ -28,10 +28,13 @@ SYNTH_NETLIST := build/synth/$(TOP).v
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
+# One netlist serves both speed grades, so it is built for the faster grade's period
+SYNTH_SDC ?= constraints/acquisition_fast.sdc
+
 $(SYNTH_NETLIST): $(RTL) $(SDC) design.json tools/synth.tcl tools/tools.mk $(KIT_VIEWS)
 	rm -rf build/synth
 	mkdir -p build/synth
-	$(SYNTHESIS) $(TOP) build/synth constraints/acquisition.sdc $(RTL) 2>&1 | tee build/synth/synth.log
+	$(SYNTHESIS) $(TOP) build/synth $(SYNTH_SDC) $(RTL) 2>&1 | tee build/synth/synth.log
 	test -s $@
 
 # Floorplan, placement and the trial clock tree
@@ -78,6 +81,28 @@ SIGNOFF_JOBS ?= 4
 bench: $(KIT_VIEWS)
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out build/signoff_bench
 
+# The bench on the RTL at the faster grade's periods
+FAST_CONFIG := signoff/$(TOP)_fast.toml
+
+.PHONY: bench-fast
+bench-fast: $(KIT_VIEWS)
+	signoff run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) --only design,bench --out build/signoff_bench_fast
+
+# The faster grade's design description, written from design.json
+.PHONY: fast-design check-fast-design
+fast-design:
+	python3 signoff/fast_design.py
+
+check-fast-design:
+	python3 signoff/fast_design.py --check
+
+# Unit testbenches in the simulator
+UNIT_DIR ?= build/unit
+
+.PHONY: unit
+unit:
+	python3 tests/unit/run.py --out $(UNIT_DIR)
+
 # Mutants of the RTL against the testbench, in CI since the testbench passes
 .PHONY: mutants
 mutants: $(KIT_VIEWS)
@@ -91,7 +116,8 @@ placed-layout: $(PLACED_DEF) $(KIT_VIEWS)
 # Everything that CI runs; each step runs even where an earlier one failed, and any failure fails
 .PHONY: ci
 ci:
-	$(MAKE) -k bench mutants equivalence-notify synth place check-floorplan placed-layout equivalence early
+	$(MAKE) -k check-fast-design unit bench bench-fast mutants equivalence-notify synth place check-floorplan \
+	    placed-layout equivalence early
 
 # The project's own checks: scan shift through every chain, no unknown output after reset, the
 # switchover test, equivalence with the RTL and the clock report at each corner, on the RTL and

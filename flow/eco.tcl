@@ -117,7 +117,7 @@ foreach {corner spef} $corner_spef {
 
 # Time the design in monitor first, the mode whose removal and hold the flow never repairs
 set ::clock_tree_built 1
-read_sdc constraints/monitor.sdc
+read_sdc $monitor_sdc_file
 set_propagated_clock [all_clocks]
 
 # Report the worst slacks and the nearest ends of the mode

@@ -4,15 +4,17 @@
 
 FLOW_RESULTS ?= build/flow
 FLOW_NETLIST ?= $(or $(SYNTH_NETLIST),build/synth/panpipe_acq.v)
-FLOW_SDC ?= constraints/acquisition.sdc
+# The layout is repaired to the faster grade, whose constraints are stricter than the 75 MHz grade's
+FLOW_SDC ?= constraints/acquisition_fast.sdc
+FLOW_MONITOR_SDC ?= constraints/monitor_fast.sdc
 PICTURE_TOOL ?= openroad -no_init -exit
 PYTHON_EXE ?= python3
 
-export FLOW_RESULTS FLOW_NETLIST FLOW_SDC
+export FLOW_RESULTS FLOW_NETLIST FLOW_SDC FLOW_MONITOR_SDC
 
 FLOW_SETTINGS := flow/settings.tcl
 FLOW_KIT := $(or $(KIT_VIEWS),$(wildcard build/kit/*.lef build/kit/*.lib))
-FLOW_CONSTRAINTS := $(FLOW_SDC) $(filter-out $(FLOW_SDC),$(wildcard constraints/*.tcl))
+FLOW_CONSTRAINTS := $(FLOW_SDC) $(filter-out $(FLOW_SDC),constraints/acquisition.sdc $(wildcard constraints/*.tcl))
 
 floorplan_inputs := flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_NETLIST) $(FLOW_KIT)
 macros_inputs := flow/macros.tcl $(FLOW_SETTINGS) $(FLOW_RESULTS)/floorplan.odb
@@ -121,7 +123,7 @@ eco_signoff_files := $(ECO_SIGNOFF)/antenna/antenna.rpt $(ECO_SIGNOFF)/antenna/a
 signoff_routed_inputs := $(CONFIG) $(CONFIG:.toml=.limits.toml) $(FLOW_KIT) $(FLOW_RESULTS)/final.def
 
 # Repair of the routed design
-eco_inputs := flow/eco.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) constraints/monitor.sdc constraints/shift.sdc \
+eco_inputs := flow/eco.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) $(FLOW_MONITOR_SDC) constraints/monitor.sdc constraints/shift.sdc \
     $(FLOW_RESULTS)/final.odb $(eco_signoff_files)
 eco_gds_inputs := flow/gds.py $(FLOW_RESULTS)/eco.def
 $(foreach stage,signoff_routed eco eco_gds,$(eval $(FLOW_RESULTS)/$(stage).hash: $($(stage)_inputs)))

@@ -136,6 +136,10 @@ set crossing_limit 0.6
 set hold_margin 0.10
 set setup_margin 0.0
 
+# Reset trunk from the core_rst_n pin to the clock switch
+set reset_trunk_cell sky130_fd_sc_hd__buf_6
+set reset_trunk_step 250.0
+
 # Routing
 # Capacity is kept in hand on met1 and met2, where pins and rails crowd the tracks. The adjustments
 # are set before global routing only, since the placer would read them too and pack the rest of
