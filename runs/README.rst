@@ -199,7 +199,7 @@ Each row is one layout or synthesis run that decided something; its record is th
      - d6075ca (layout of run 19)
      - timing only: sign-off's constraints, slack, clocks and electrical checks with the faster configuration, and the failing endpoints by unit and class
      - -1.726 at 10.254 ns (+1.263 at 13.333 ns)
-     - -584.8 (734 endpoints)
+     - -584.8 (734 endpoints; 739 with the crossing from dem_slow_ack)
      - as run 19
      - as run 19
      - as run 19

@@ -22,14 +22,17 @@ foreach path [list $layout $sdc {*}[expr {$spef eq "" ? "" : $spef}]] {
         exit 1
     }
 }
+# A routed layout's port budgets count from the built tree's mean arrivals, as sign-off's do
 read_kit ss_100C_1v60
 read_def $layout
-read_sdc $sdc
 if {$spef ne ""} {
     read_spef $spef
+    set ::clock_tree_built 1
+    read_sdc $sdc
     set_propagated_clock [all_clocks]
     puts "grade paths: $layout with $spef at $sdc"
 } else {
+    read_sdc $sdc
     source $platform_rc
     estimate_parasitics -placement
     puts "grade paths: $layout with parasitics estimated from placement at $sdc"
