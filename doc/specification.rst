@@ -295,6 +295,72 @@ Together these predict about 6.7 mW in standby and about 104 mW in acquisition.
 
 Standby power must be at most 7.5 mW at tt over the ``standby`` run's window, and release 1.4 aims at 6.5 mW. Acquisition power must be at most 114.0 mW at tt over the ``workload`` run up to ``acquisition_to_ns``. No class but the SRAMs may rise in acquisition without a stated cause.
 
+Faster speed grade
+------------------
+
+The same RTL and layout also serve a faster speed grade, for a receiver whose PLL runs at twelve times the 512/63 MHz sample rate. Only ``clk_pll`` and ``clk_cfg`` change. The constraints take ``clk_pll``'s period as a variable of one set of files, and every figure derived from it follows the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 75 MHz grade
+     - Faster grade
+   * - ``clk_pll``, and ``clk_core`` in ``acquisition``
+     - 13.333 ns, setup uncertainty 0.40 ns
+     - 10.254 ns (97.524 MHz), 0.31 ns
+   * - ``clk_cfg``, in ``acquisition`` and ``monitor``
+     - 26.666 ns, 0.80 ns
+     - 20.508 ns, 0.62 ns
+   * - register crossing, FIFO, switch and reset crossings, ``core_rst_n``
+     - one ``clk_pll`` period, 13.333 ns
+     - 10.254 ns
+   * - ready flag
+     - one ``clk_cfg`` period, 26.666 ns
+     - 20.508 ns
+   * - demodulator outputs (40% of the ``clk_core`` period)
+     - 5.33 ns
+     - 4.10 ns
+   * - SRAM allowance in power and static drop
+     - 5.0 mW each
+     - 6.5 mW each, since an SRAM's charge is drawn per access edge
+
+``clk_ref``, ``clk_dem``, scan shift, the ports' input budgets and the register map are the same at both grades. In ``monitor`` the faster grade creates ``clk_cfg`` at 20.508 ns, because the host starts ``clk_cfg`` again before the core is back on ``clk_pll``, and the register port must then be timed at the rate at which it runs. Synthesis and every repair of the layout take the faster grade's constraints, which are stricter than the 75 MHz grade's in every mode that differs, so the one layout meets both. The third sign-off configuration, ``panpipe_acq_fast``, runs the bench, the gate-level runs and the power workload with ``clk_pll`` at 10.254 ns.
+
+The remedies below come from the timing report of release 1.4's layout at the faster constraints (run 21). Of its 739 failing endpoints at ss in ``acquisition``, 738 are adds in the search units and the register file, built by synthesis as ripple chains for 13.333 ns, and one is the crossing from ``dem_slow_ack``. No SRAM, clock-gate enable, reset or ``monitor`` path fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Remedy
+     - Class that it removes
+     - Expected gain at ss
+     - Latency
+     - Predicted cost (cells, acquisition power at 75 MHz)
+   * - synthesis at the faster grade's period, with high effort, so that synthesis picks faster carry networks for the adds
+     - loop-carried adds (509 endpoints, worst -1.727 ns in the candidate accumulators' high halves) and feed-forward arithmetic (215, worst -1.456 ns in the frequency search's metric)
+     - the placed worst slack with ideal clocks goes from -2.07 ns (release 1.4's netlist) to +0.04 ns
+     - none: no register is added or moved
+     - 35,805 cells against 35,925, and about 0.001 mm2 more cell area. The 13,514 registers stay, and the logic drew 3.8 mW in run 19, so the change is expected within 0.5 mW
+   * - a bound of its own for ``dem_slow_ack``: one ``clk_pll`` period after its input delay, in place of one period that includes the input delay
+     - crossing from a port (-0.900 ns)
+     - about +6 ns
+     - none
+     - none
+   * - no RTL change
+     - 
+     - 
+     - every unit keeps its latency, and ``CANDIDATES`` stays 40
+     - 
+
+The acknowledge's input delay of 7.0 ns counts from ``clk_dem``'s mean arrival at the registers, 2.96 ns at ss, so one ``clk_pll`` period from ``clk_dem``'s edge leaves 0.30 ns for the port buffer, the wire and the synchronizer's setup at 10.254 ns, which no placement meets. The acknowledge is a level that the demodulator holds until the request falls, so its delay only lengthens the handshake, and its bound keeps the path inside the block, from the pin to the synchronizer, within one ``clk_pll`` period less ``clk_dem``'s latency, as the FIFOs' paths from their ``clk_dem`` registers are.
+
+The majority-logic step stays one cycle, since each decision feeds the next shift's checks. It missed by 0.192 ns on release 1.4's layout and is met by the synthesis remedy alone, so its logic is not restructured. No RTL change is needed for the faster grade, so the loop-carried adds keep their one-cycle loops, the CORDIC its 14 iterations and the moving sums their registered step. The TMCC fields still reach the outputs within 290 core cycles at either grade (208 in the faster grade's workload on the RTL), and the block still takes one bin per core cycle and one sample every second.
+
+Two changes of the layout serve both grades. The tree builder is run without looking at the data paths, since at the faster period it stopped with CTS-0900 on the ``clk_core`` and ``clk_ref`` trees; timing repair follows the tree. ``core_rst_n`` runs from its south pin to the clock switch on a planned trunk of six buffers on the line between them, at most 250 um apart, with each reset load on the nearest, in place of the twelve mixed buffers that repair left in release 1.4 (3.61 ns at ss to the switch's reset muxes).
+
+In acquisition at the faster grade the registers, the logic and the clock tree draw about 1.3 times their 75 MHz power, while the SRAMs' accesses are paced by the demodulator at both grades, so their Liberty power stays near 2.3 mW and the limits' allowance is 6.5 mW for each. That gives about 135 mW. The chip's figure for the grade comes from the measured run.
+
 Floorplan
 ---------
 
