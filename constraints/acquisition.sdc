@@ -49,6 +49,13 @@ set_false_path -hold -from [get_clocks clk_dem] -to [get_clocks clk_core]
 # Read pointers and reset handshakes back to the write sides, bounded as above
 set_max_delay $pll_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_dem]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_dem]
+# The demodulator's acknowledge of the standby rate is a level that it holds until the request
+# falls. Its input delay already counts from clk_dem at the registers, which takes the block's own
+# clk_dem tree into the path, so its bound adds that input delay to one clk_pll period. The path
+# inside the block, from the pin to the synchronizer, is then held to one clk_pll period less the
+# clk_dem tree's mean latency, as the FIFOs' paths from their clk_dem registers are.
+set_max_delay [expr {$pll_period + $dem_input_delay}] -ignore_clock_latency -from [get_ports dem_slow_ack] \
+    -to [get_clocks clk_core]
 
 # The switch's leg states, the select and the reset generated on clk_ref reach the clk_pll leg and
 # the core through synchronizers. clk_ref is asynchronous to clk_pll, so each crossing is bounded by

@@ -5,7 +5,8 @@ source /opt/signoff/sdc.tcl
 # Demodulator inputs on clk_dem
 set dem_clock [at_mean_arrival clk_dem]
 set dem_inputs [get_ports -filter "direction == input" dem_*]
-set_input_delay {*}$dem_clock -max 7.0 $dem_inputs
+set dem_input_delay 7.0
+set_input_delay {*}$dem_clock -max $dem_input_delay $dem_inputs
 set_input_delay {*}$dem_clock -min 0.0 $dem_inputs
 
 # Demodulator outputs on clk_core, at 40% of its period
