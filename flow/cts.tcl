@@ -193,9 +193,11 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# Build every tree at the slow corner
+# Build every tree at the slow corner, for latency and skew alone
+# Built against the data paths at the faster grade's period, the tree builder stopped with
+# CTS-0900 on the clk_core and clk_ref trees; timing repair follows the tree instead.
 clock_tree_synthesis -buf_list $cts_tree_cells -root_buf $cts_root_buffer \
-    -sink_clustering_size $cts_tree_cluster_size -sink_clustering_max_diameter $cts_tree_cluster_diameter
+    -sink_clustering_size $cts_tree_cluster_size -sink_clustering_max_diameter $cts_tree_cluster_diameter -no_timing
 
 # Build the core tree again without the gated branches, then hang the gates on the root net
 # Built in one pass, the tree puts the gates at its third or fourth level and pads the ungated
@@ -213,7 +215,7 @@ foreach gate {u_guard_clock_gate.u_cell u_frequency_clock_gate.u_cell} {
     prune_clock_cells $old
 }
 clock_tree_synthesis -clk_nets [list [$root_net getName]] -buf_list $cts_tree_cells -root_buf $cts_core_root_cell \
-    -sink_clustering_size $cts_tree_cluster_size -sink_clustering_max_diameter $cts_tree_cluster_diameter
+    -sink_clustering_size $cts_tree_cluster_size -sink_clustering_max_diameter $cts_tree_cluster_diameter -no_timing
 set core_root ""
 foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -240,7 +242,7 @@ foreach iterm $spare_clock_pins {
     $iterm connect $spare_net
 }
 clock_tree_synthesis -clk_nets [list [$spare_net getName]] -buf_list $cts_tree_cells -root_buf $cts_core_root_cell \
-    -sink_clustering_size $cts_tree_cluster_size -sink_clustering_max_diameter $cts_tree_cluster_diameter
+    -sink_clustering_size $cts_tree_cluster_size -sink_clustering_max_diameter $cts_tree_cluster_diameter -no_timing
 
 # Give the history SRAMs' clock gates a branch of their own from the root net
 # Their address registers hang below the guard search's gate, so no ungated sink stands near them.
@@ -257,7 +259,7 @@ foreach pair $history_gates {
     [[lindex $pair 1] findITerm CLK] connect $history_net
 }
 clock_tree_synthesis -clk_nets [list [$history_net getName]] -buf_list $cts_tree_cells -root_buf $cts_core_root_cell \
-    -sink_clustering_size $cts_tree_cluster_size -sink_clustering_max_diameter $cts_tree_cluster_diameter
+    -sink_clustering_size $cts_tree_cluster_size -sink_clustering_max_diameter $cts_tree_cluster_diameter -no_timing
 
 # Drive each leg gate from a trunk of its own: a clock inverter at the pin and another halfway
 # The tree builder places the first trunk buffer away from the pin, adds more on the way to the
@@ -744,6 +746,82 @@ apply_derates
 puts $report [format "crossing gap %.3f ns, %d delay cells" $gap $delay_cells]
 close $report
 puts [exec cat $results/reports/cts.rpt]
+
+# Drive core_rst_n from the south pin to the clock switch through a planned trunk
+# Left to repair, the 1.1 mm from the pin to the switch's reset muxes took twelve mixed buffers and
+# 3.6 ns at ss. The trunk's buffers stand on the line from the pin to the switch, at most
+# reset_trunk_step apart, and each reset load hangs on the nearest of them.
+set reset_port [$block findBTerm core_rst_n]
+set reset_net [$reset_port getNet]
+set reset_sinks {}
+set reset_old {}
+set pending [list $reset_net]
+while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {__(buf|clkbuf)_} $master]} {
+            lappend reset_old $inst
+            lappend pending [[$inst findITerm X] getNet]
+        } else {
+            lappend reset_sinks $iterm
+        }
+    }
+}
+foreach inst $reset_old {
+    set out [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+}
+foreach iterm $reset_sinks {
+    $iterm disconnect
+}
+set pin_box [[lindex [$reset_port getBPins] 0] getBBox]
+set start_x [$pin_box xCenter]
+set start_y [expr {[[$block getCoreArea] yMin] + round($row_height * $dbu)}]
+set end_x [expr {round([[odb::dbDoubleProperty_find $block switch_x] getValue] * $dbu)}]
+set end_y [expr {round([[odb::dbDoubleProperty_find $block switch_y] getValue] * $dbu)}]
+set length [expr {hypot($end_x - $start_x, $end_y - $start_y)}]
+set steps [expr {max(1, int(ceil($length / ($reset_trunk_step * $dbu))))}]
+set trunk {}
+set input_net $reset_net
+for {set index 0} {$index <= $steps} {incr index} {
+    set buffer [odb::dbInst_create $block [$db findMaster $reset_trunk_cell] core_rst_n_trunk_$index]
+    set output_net [odb::dbNet_create $block core_rst_n_trunk_$index]
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm X] connect $output_net
+    $buffer setLocation [expr {round($start_x + ($end_x - $start_x) * $index / $steps)}] \
+        [expr {round($start_y + ($end_y - $start_y) * $index / $steps)}]
+    $buffer setPlacementStatus PLACED
+    lappend trunk [list $buffer $output_net]
+    set input_net $output_net
+}
+foreach iterm $reset_sinks {
+    set box [[$iterm getInst] getBBox]
+    set best ""
+    foreach pair $trunk {
+        set place [[lindex $pair 0] getLocation]
+        set distance [expr {hypot([lindex $place 0] - [$box xCenter], [lindex $place 1] - [$box yCenter])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [lindex $pair 1]
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+}
+global_connect
+detailed_placement
+foreach pair $trunk {
+    [lindex $pair 0] setDoNotTouch 1
+    [lindex $pair 1] setDoNotTouch 1
+}
+puts [format "cts: core_rst_n trunk of %d %s over %.0f um to the switch, %d loads, %d old buffers removed" \
+          [llength $trunk] $reset_trunk_cell [expr {$length / $dbu}] [llength $reset_sinks] [llength $reset_old]]
 
 # Time the ports against the built tree
 set ::clock_tree_built 1
