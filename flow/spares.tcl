@@ -152,13 +152,14 @@ while {[llength $missing]} {
 }
 puts "spares: [llength $clusters] clusters cover every register within [format %.0f $spare_reach] um"
 
-# Create each cluster's cells in two rows from its site, all inputs on the cluster's tie cell
+# Create a cluster's cells in two rows from its site, all inputs on the cluster's tie cell
 set site_step [expr {round($site_width * $dbu)}]
 set row_step [expr {round($row_height * $dbu)}]
 set spare_cells {}
 set spare_flops {}
-set index 0
-foreach cluster $clusters {
+proc build_cluster {index cluster} {
+    global block db root_net site_step row_step dbu spare_tie_cell spare_gate_cells spare_flop_cells \
+        spare_cells spare_flops
     lassign $cluster cluster_x cluster_y full
     set prefix spare_c[format %02d $index]
     set tie [odb::dbInst_create $block [$db findMaster $spare_tie_cell] ${prefix}_tie]
@@ -200,34 +201,48 @@ foreach cluster $clusters {
             incr y $row_step
         }
         lappend spare_cells $inst
+
+        # Keep the spare gates and tie cells through every repair
+        # The flip-flops stay free, since the tree builder stops at a register that it may not touch.
+        if {[$inst findITerm CLK] eq "NULL"} {
+            $inst setDoNotTouch 1
+        }
     }
     $tie_net setDoNotTouch 1
-    incr index
 }
-global_connect
 
-# Keep the spare gates and tie cells through every repair
-# The flip-flops stay free, since the tree builder stops at a register that it may not touch.
-foreach inst $spare_cells {
-    if {[$inst findITerm CLK] eq "NULL"} {
-        $inst setDoNotTouch 1
+# Build the clusters and make their places legal, with the tie cells padded as elsewhere
+# Legalizing moves a cluster by up to about 20 um, which can leave a register out of reach. Such a
+# register gets a cluster of its own at its legal neighbours, and the new cells are legalized in turn.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set built 0
+for {set round 0} {$round < 4} {incr round} {
+    for {} {$built < [llength $clusters]} {incr built} {
+        build_cluster $built [lindex $clusters $built]
+    }
+    global_connect
+    detailed_placement
+
+    # Measure the reach again from the legal places
+    set placed {}
+    set index 0
+    foreach cluster $clusters {
+        set box [[$block findInst spare_c[format %02d $index]_tie] getBBox]
+        lappend placed [lreplace $cluster 0 1 [$box xCenter] [$box yCenter]]
+        incr index
+    }
+    set clusters $placed
+    set missing [uncovered]
+    if {![llength $missing]} {
+        break
+    }
+    puts "spares: [llength $missing] registers out of reach after legalization, such as [lindex $missing 0 0]"
+    while {[llength $missing]} {
+        add_cluster [lindex $missing 0]
+        set missing [uncovered]
     }
 }
-
-# Make the places legal, with the tie cells padded as elsewhere
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
 check_placement -verbose
-
-# Measure the reach again from the legal places
-set placed {}
-set index 0
-foreach cluster $clusters {
-    set box [[$block findInst spare_c[format %02d $index]_tie] getBBox]
-    lappend placed [lreplace $cluster 0 1 [$box xCenter] [$box yCenter]]
-    incr index
-}
-set clusters $placed
 set missing [uncovered]
 if {[llength $missing]} {
     error "spares: [llength $missing] registers out of reach after legalization, such as [lindex $missing 0 0]"
