@@ -11,7 +11,8 @@ proc setting {name default} {
 # Design and inputs
 set design panpipe_acq
 set netlist [setting FLOW_NETLIST build/synth/panpipe_acq.v]
-set sdc_file [setting FLOW_SDC constraints/acquisition.sdc]
+set sdc_file [setting FLOW_SDC constraints/acquisition_fast.sdc]
+set monitor_sdc_file [setting FLOW_MONITOR_SDC constraints/monitor_fast.sdc]
 set results [setting FLOW_RESULTS build/flow]
 file mkdir $results
 
