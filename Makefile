@@ -135,6 +135,9 @@ OWNCHECK_EQUIVALENCE ?= build/equivalence_final
 OWNCHECK_RTL ?=
 OWNCHECK_DESIGN ?= design.json
 
+# The faster grade's clk_pll period, at which the unknown-output and switchover checks run again
+FAST_PERIOD := $(shell python3 -c 'import json; print(json.load(open("signoff/$(TOP)_fast.design.json"))["clocks"][0]["period_ns"])')
+
 .PHONY: owncheck
 owncheck:
 	python3 tests/scan/run.py --netlist $(FINAL_NETLIST) --chains $(OWNCHECK_CHAINS) --out $(OWNCHECK_DIR)/scan/run
@@ -143,6 +146,12 @@ owncheck:
 	python3 tests/switchover/run.py $(OWNCHECK_RTL) --out $(OWNCHECK_DIR)/switchover/rtl
 	python3 tests/switchover/run.py $(OWNCHECK_RTL) --netlist $(FINAL_NETLIST) --flop-delay \
 	    --out $(OWNCHECK_DIR)/switchover/netlist
+	python3 tests/xcheck/run.py $(OWNCHECK_RTL) --period-ns $(FAST_PERIOD) --out $(OWNCHECK_DIR)/xcheck/rtl_fast
+	python3 tests/xcheck/run.py $(OWNCHECK_RTL) --netlist $(FINAL_NETLIST) --flop-delay --period-ns $(FAST_PERIOD) \
+	    --out $(OWNCHECK_DIR)/xcheck/netlist_fast
+	python3 tests/switchover/run.py $(OWNCHECK_RTL) --period-ns $(FAST_PERIOD) --out $(OWNCHECK_DIR)/switchover/rtl_fast
+	python3 tests/switchover/run.py $(OWNCHECK_RTL) --netlist $(FINAL_NETLIST) --flop-delay --period-ns $(FAST_PERIOD) \
+	    --out $(OWNCHECK_DIR)/switchover/netlist_fast
 	$(EQUIVALENCE) $(FINAL_NETLIST) $(OWNCHECK_STAGES) $(OWNCHECK_EQUIVALENCE) --design $(OWNCHECK_DESIGN)
 	python3 tests/clock_report/run.py --db $(firstword $(FINAL_LAYOUT)) --spef $(FINAL_SPEF) \
 	    --out $(OWNCHECK_DIR)/clock_report/clock_report.rpt
@@ -180,25 +189,30 @@ records:
 	python3 tests/records/paths.py --signoff $(SIGNOFF_OUT) --before $(FLOW_RESULTS)/final \
 	    --after $(FLOW_RESULTS)/eco --run "$(RECORD_RUN)" --out build/records/paths.rst
 
-# The whole sign-off run of the repaired layout with the block's configuration and with the standby
-# configuration, side by side; the first is followed by the project's own checks and the hand-off views
-# with their check and the test top, the second by the standby power breakdown, and both by the gating
-# check and the acquisition power breakdown; any failing fails
+# The whole sign-off run of the repaired layout with the block's configuration, the standby
+# configuration and the faster grade's, two at a time; the first is followed by the project's own
+# checks and the hand-off views with their check and the test top, the second by the standby power
+# breakdown and the third by the faster grade's, and all by the unit testbenches, the gating check and
+# the acquisition power breakdown; any failing fails
 FINAL_LAYOUT ?= $(FLOW_RESULTS)/eco.def $(FLOW_RESULTS)/eco.gds
 STANDBY_CONFIG := signoff/$(TOP)_standby.toml
 STANDBY_SIGNOFF := build/signoff/$(TOP)_standby
+FAST_SIGNOFF := build/signoff/$(TOP)_fast
 
 # The sub-make keeps the sign-off command off the line that calls it, so that make -n only prints it
-.PHONY: signoff signoff-base signoff-standby signoff-run standby-signoff-run
+.PHONY: signoff signoff-base signoff-standby signoff-fast signoff-run standby-signoff-run fast-signoff-run
 signoff: $(SYNTH_NETLIST) $(FINAL_LAYOUT) $(KIT_VIEWS)
-	$(MAKE) -k -j2 signoff-base signoff-standby && runs=0 || runs=1; \
-	$(MAKE) -k gating acquisition-power; exit $$runs
+	$(MAKE) -k -j2 signoff-base signoff-standby signoff-fast && runs=0 || runs=1; \
+	$(MAKE) -k unit gating acquisition-power; exit $$runs
 
 signoff-base:
 	$(MAKE) -k -j1 signoff-run owncheck handoff-check test-top
 
 signoff-standby:
 	$(MAKE) -k -j1 standby-signoff-run standby-power
+
+signoff-fast:
+	$(MAKE) -k -j1 fast-signoff-run
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -209,6 +223,10 @@ signoff-run:
 standby-signoff-run:
 	signoff run $(STANDBY_CONFIG) -j $(SIGNOFF_JOBS) -D layout=$(basename $(firstword $(FINAL_LAYOUT))) \
 	    --out $(STANDBY_SIGNOFF) $(SIGNOFF_ARGS)
+
+fast-signoff-run:
+	signoff run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) -D layout=$(basename $(firstword $(FINAL_LAYOUT))) \
+	    --out $(FAST_SIGNOFF) $(SIGNOFF_ARGS)
 
 # Standby power by unit and by class from the standby run's per-instance figures, with the leakage at
 # ss and ff on the same activity
