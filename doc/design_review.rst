@@ -208,3 +208,26 @@ Standby power recovery
      - serious
      - Every new gate whose registers have a reset takes ``reset | enable``, as the search units' gates do. The SRAM and FIFO storage gates have no reset and need none, and no other group is gated in release 1.4.
      - Bench ``resets`` and ``registers`` on the RTL and both netlists in run 19.
+
+Faster speed grade
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - U1
+     - A set at the faster grade leaves standby with the PLL restarted and ``clk_cfg`` at 20.508 ns while ``clk_core`` still runs on ``clk_ref``. Monitor constraints that create ``clk_cfg`` at 26.666 ns and bound the ``clk_cfg`` to ``clk_core`` crossing, ``core_rst_n`` and the ready flag at the 75 MHz grade's periods time the register port 23% slower than it runs, and the faster grade's limits fail them.
+     - serious
+     - The ``clk_pll`` period is a variable of the one set of constraints, and every period, uncertainty and bound follows from it. The faster grade's monitor constraints create ``clk_cfg`` at 20.508 ns, bound the crossing and ``core_rst_n`` at 10.254 ns and the ready flag at 20.508 ns, and its hand-off views are written from them.
+     - Sign-off ``sdc`` and ``slack`` of the faster configuration in ``monitor``, its bench runs ``switchover`` and ``standby`` at 10.254 ns, and the hand-off check's periods and bounds item, in run 23.
+   * - U2
+     - The RTL remedies first planned for the faster grade were already in the RTL (the moving sum's registered step, the product bus copies, the candidate accumulators' registered carry), and the adds that fail are loops, which a feed-forward stage does not shorten.
+     - serious
+     - The remedies come from the timing report of release 1.4's layout at the faster constraints. Synthesis to the faster period at high effort met the period at placement, so no RTL change was made and the registered-carry and CORDIC remedies of the specification stay unused.
+     - Run 21 (failing endpoints by unit and class), run 22 (synthesis and placement trials) and sign-off ``slack`` of the faster configuration in run 23.
