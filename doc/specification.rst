@@ -341,7 +341,7 @@ The remedies below come from the timing report of release 1.4's layout at the fa
      - loop-carried adds (509 endpoints, worst -1.727 ns in the candidate accumulators' high halves) and feed-forward arithmetic (215, worst -1.456 ns in the frequency search's metric)
      - the placed worst slack with ideal clocks goes from -2.07 ns (release 1.4's netlist) to +0.04 ns
      - none: no register is added or moved
-     - 35,805 cells against 35,925, and about 0.001 mm2 more cell area. The 13,514 registers stay, and the logic drew 3.8 mW in run 19, so the change is expected within 0.5 mW
+     - 35,770 cells in run 23 (35,805 in the trial of run 22) against 35,918 in run 19, and about 0.001 mm2 more cell area. The 13,514 registers stay, and the logic drew 3.8 mW in run 19, so the change is expected within 0.5 mW
    * - a bound of its own for ``dem_slow_ack``: one ``clk_pll`` period after its input delay, in place of one period that includes the input delay
      - crossing from a port (-0.900 ns)
      - about +6 ns
@@ -357,7 +357,7 @@ The acknowledge's input delay of 7.0 ns counts from ``clk_dem``'s mean arrival a
 
 The majority-logic step stays one cycle, since each decision feeds the next shift's checks. It missed by 0.192 ns on release 1.4's layout and is met by the synthesis remedy alone, so its logic is not restructured. No RTL change is needed for the faster grade, so the loop-carried adds keep their one-cycle loops, the CORDIC its 14 iterations and the moving sums their registered step. The TMCC fields still reach the outputs within 290 core cycles at either grade (208 in the faster grade's workload on the RTL), and the block still takes one bin per core cycle and one sample every second.
 
-Two changes of the layout serve both grades. The tree builder is run without looking at the data paths, since at the faster period it stopped with CTS-0900 on the ``clk_core`` and ``clk_ref`` trees; timing repair follows the tree. ``core_rst_n`` runs from its south pin to the clock switch on a planned trunk of six buffers on the line between them, at most 250 um apart, with each reset load on the nearest, in place of the twelve mixed buffers that repair left in release 1.4 (3.61 ns at ss to the switch's reset muxes).
+Two changes of the layout serve both grades. The tree builder is run without looking at the data paths, since at the faster period it stopped on an error on the ``clk_core`` and ``clk_ref`` trees while it timed them. Timing repair follows the tree. ``core_rst_n`` runs from its south pin to the clock switch on a planned trunk of six buffers on the line between them, at most 250 um apart, with each reset load on the nearest, in place of the twelve mixed buffers that repair left in release 1.4 (3.61 ns at ss to the switch's reset muxes).
 
 In acquisition at the faster grade the registers, the logic and the clock tree draw about 1.3 times their 75 MHz power, while the SRAMs' accesses are paced by the demodulator at both grades, so their Liberty power stays near 2.3 mW and the limits' allowance is 6.5 mW for each. That gives about 135 mW. The chip's figure for the grade comes from the measured run.
 

@@ -1,6 +1,7 @@
 # Clock trees
 
 source flow/settings.tcl
+source tools/layout_options.tcl
 read_kit_corners
 read_db $results/spares.odb
 read_sdc $sdc_file
@@ -194,10 +195,10 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # Build every tree at the slow corner, for latency and skew alone
-# Built against the data paths at the faster grade's period, the tree builder stopped with
-# CTS-0900 on the clk_core and clk_ref trees; timing repair follows the tree instead.
+# Built against the data paths at the faster grade's period, the tree builder stopped on an error
+# on the clk_core and clk_ref trees, so its options leave them out and timing repair follows the tree.
 clock_tree_synthesis -buf_list $cts_tree_cells -root_buf $cts_root_buffer \
-    -sink_clustering_size $cts_tree_cluster_size -sink_clustering_max_diameter $cts_tree_cluster_diameter -no_timing
+    -sink_clustering_size $cts_tree_cluster_size -sink_clustering_max_diameter $cts_tree_cluster_diameter {*}$cts_tool_options
 
 # Build the core tree again without the gated branches, then hang the gates on the root net
 # Built in one pass, the tree puts the gates at its third or fourth level and pads the ungated
@@ -215,7 +216,7 @@ foreach gate {u_guard_clock_gate.u_cell u_frequency_clock_gate.u_cell} {
     prune_clock_cells $old
 }
 clock_tree_synthesis -clk_nets [list [$root_net getName]] -buf_list $cts_tree_cells -root_buf $cts_core_root_cell \
-    -sink_clustering_size $cts_tree_cluster_size -sink_clustering_max_diameter $cts_tree_cluster_diameter -no_timing
+    -sink_clustering_size $cts_tree_cluster_size -sink_clustering_max_diameter $cts_tree_cluster_diameter {*}$cts_tool_options
 set core_root ""
 foreach iterm [$root_net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -242,7 +243,7 @@ foreach iterm $spare_clock_pins {
     $iterm connect $spare_net
 }
 clock_tree_synthesis -clk_nets [list [$spare_net getName]] -buf_list $cts_tree_cells -root_buf $cts_core_root_cell \
-    -sink_clustering_size $cts_tree_cluster_size -sink_clustering_max_diameter $cts_tree_cluster_diameter -no_timing
+    -sink_clustering_size $cts_tree_cluster_size -sink_clustering_max_diameter $cts_tree_cluster_diameter {*}$cts_tool_options
 
 # Give the history SRAMs' clock gates a branch of their own from the root net
 # Their address registers hang below the guard search's gate, so no ungated sink stands near them.
@@ -259,7 +260,7 @@ foreach pair $history_gates {
     [[lindex $pair 1] findITerm CLK] connect $history_net
 }
 clock_tree_synthesis -clk_nets [list [$history_net getName]] -buf_list $cts_tree_cells -root_buf $cts_core_root_cell \
-    -sink_clustering_size $cts_tree_cluster_size -sink_clustering_max_diameter $cts_tree_cluster_diameter -no_timing
+    -sink_clustering_size $cts_tree_cluster_size -sink_clustering_max_diameter $cts_tree_cluster_diameter {*}$cts_tool_options
 
 # Drive each leg gate from a trunk of its own: a clock inverter at the pin and another halfway
 # The tree builder places the first trunk buffer away from the pin, adds more on the way to the

@@ -1,6 +1,7 @@
 # Trial clock tree
 
 source flow/settings.tcl
+source tools/layout_options.tcl
 read_kit
 read_db $results/place.odb
 read_sdc $sdc_file
@@ -17,7 +18,7 @@ set dbu [$block getDefUnits]
 # Large leaf clusters take one buffer level out of the core tree, which reaches about 1.4 mm from
 # the switch.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
-    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter -no_timing
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter {*}$cts_tool_options
 
 # Move the first buffer of each switch leg's trunk to its clock pin
 # The tree builder puts it beside the switch, which leaves the pin's own driver to pull about

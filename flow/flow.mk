@@ -22,11 +22,11 @@ pins_inputs := flow/pins.tcl $(FLOW_SETTINGS) $(FLOW_RESULTS)/macros.odb
 pdn_inputs := flow/pdn.tcl $(FLOW_SETTINGS) $(FLOW_RESULTS)/pins.odb
 scan_inputs := flow/scan_replace.tcl $(FLOW_SETTINGS) $(FLOW_RESULTS)/pdn.odb
 place_inputs := flow/place.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) $(FLOW_RESULTS)/scan.odb
-cts_trial_inputs := flow/cts_trial.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) $(FLOW_RESULTS)/place.odb
+cts_trial_inputs := flow/cts_trial.tcl tools/layout_options.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) $(FLOW_RESULTS)/place.odb
 picture_inputs := flow/picture.tcl $(FLOW_SETTINGS) $(FLOW_RESULTS)/place.def
 stitch_inputs := flow/scan_stitch.tcl $(FLOW_SETTINGS) constraints/shift.sdc $(FLOW_RESULTS)/place.odb
 spares_inputs := flow/spares.tcl $(FLOW_SETTINGS) $(FLOW_RESULTS)/stitch.odb
-cts_inputs := flow/cts.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) $(FLOW_RESULTS)/spares.odb
+cts_inputs := flow/cts.tcl tools/layout_options.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) $(FLOW_RESULTS)/spares.odb
 route_inputs := flow/route.tcl $(FLOW_SETTINGS) $(FLOW_CONSTRAINTS) $(FLOW_RESULTS)/cts.odb
 gds_inputs := flow/gds.py $(FLOW_RESULTS)/final.def
 

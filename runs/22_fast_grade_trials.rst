@@ -33,7 +33,7 @@ High effort met the faster period at placement with 968 cells fewer than medium 
 Clock tree
 ----------
 
-With the faster constraints the clock tree builder stopped with CTS-0900 while it timed the data paths during its buffering. The stage now builds every tree without the data paths (``-no_timing``) and leaves setup and hold to the stage's repair that follows, as before. On the trial layout the ``clk_pll`` insertion was 3.067 to 3.327 ns with derates at ss, and the skew 0.247 ns without derates.
+With the faster constraints the clock tree builder stopped on an error while it timed the data paths during its buffering. The stage now builds every tree without the data paths, with the tool's option for it (``tools/README.rst``), and leaves setup and hold to the stage's repair that follows, as before. On the trial layout the ``clk_pll`` insertion was 3.067 to 3.327 ns with derates at ss, and the skew 0.247 ns without derates.
 
 In run 19, twelve repair buffers carried ``core_rst_n`` from the south pin to the switch's reset mux and gave 3.61 ns at ss. The stage now places a trunk of ``buf_6`` cells along the straight line from the pin to the mux, one every 250 um at most, and connects each load to the trunk buffer nearest to it. On a trial layout six buffers covered 1,068 um and the stage's estimate at ss was 2.04 ns, with the tree stage's WNS at +2.92 ns.
 
