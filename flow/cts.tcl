@@ -752,6 +752,8 @@ puts [exec cat $results/reports/cts.rpt]
 # Left to repair, the 1.1 mm from the pin to the switch's reset muxes took twelve mixed buffers and
 # 3.6 ns at ss. The trunk's buffers stand on the line from the pin to the switch, at most
 # reset_trunk_step apart, and each reset load hangs on the nearest of them.
+# Each net takes a name apart from its buffer's, because sign-off's parasitics check counted the
+# nets that shared their buffers' names as unextracted.
 set reset_port [$block findBTerm core_rst_n]
 set reset_net [$reset_port getNet]
 set reset_sinks {}
@@ -793,7 +795,7 @@ set trunk {}
 set input_net $reset_net
 for {set index 0} {$index <= $steps} {incr index} {
     set buffer [odb::dbInst_create $block [$db findMaster $reset_trunk_cell] core_rst_n_trunk_$index]
-    set output_net [odb::dbNet_create $block core_rst_n_trunk_$index]
+    set output_net [odb::dbNet_create $block core_rst_n_trunk_net_$index]
     [$buffer findITerm A] connect $input_net
     [$buffer findITerm X] connect $output_net
     $buffer setLocation [expr {round($start_x + ($end_x - $start_x) * $index / $steps)}] \
