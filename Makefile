@@ -191,9 +191,9 @@ records:
 
 # The whole sign-off run of the repaired layout with the block's configuration, the standby
 # configuration and the faster grade's, two at a time; the first is followed by the project's own
-# checks and the hand-off views with their check and the test top, the second by the standby power
-# breakdown and the third by the faster grade's, and all by the unit testbenches, the gating check and
-# the acquisition power breakdown; any failing fails
+# checks and the second by the standby power breakdown. The hand-off views, their check and the test
+# top follow all three, since the manifest names both grades' reports, and so do the unit
+# testbenches, the gating check and the power breakdowns; any failing fails
 FINAL_LAYOUT ?= $(FLOW_RESULTS)/eco.def $(FLOW_RESULTS)/eco.gds
 STANDBY_CONFIG := signoff/$(TOP)_standby.toml
 STANDBY_SIGNOFF := build/signoff/$(TOP)_standby
@@ -203,10 +203,10 @@ FAST_SIGNOFF := build/signoff/$(TOP)_fast
 .PHONY: signoff signoff-base signoff-standby signoff-fast signoff-run standby-signoff-run fast-signoff-run
 signoff: $(SYNTH_NETLIST) $(FINAL_LAYOUT) $(KIT_VIEWS)
 	$(MAKE) -k -j2 signoff-base signoff-standby signoff-fast && runs=0 || runs=1; \
-	$(MAKE) -k unit gating acquisition-power; exit $$runs
+	$(MAKE) -k handoff-check test-top unit gating acquisition-power || runs=1; exit $$runs
 
 signoff-base:
-	$(MAKE) -k -j1 signoff-run owncheck handoff-check test-top
+	$(MAKE) -k -j1 signoff-run owncheck
 
 signoff-standby:
 	$(MAKE) -k -j1 standby-signoff-run standby-power

@@ -170,13 +170,20 @@ if {$step eq "netlist"} {
     set commands [$recorder eval {set commands}]
     set queries [$recorder eval {set queries}]
     set sources [$recorder eval {set sources}]
+    set grade_cfg_period [$recorder eval {expr {[info exists cfg_period] ? $cfg_period : ""}}]
     interp delete $recorder
 
     # Write the commands, each paragraph under its written comment
     set output $handoff/${design}_$mode.sdc
     set out [open $output w]
-    puts $out "# Panpipe-ACQ $mode mode"
+    puts $out "# Panpipe-ACQ [string map {_fast ""} $mode] mode"
     puts $out ""
+    if {$grade_cfg_period ne ""} {
+        set grade_pll_period [expr {$grade_cfg_period / 2.0}]
+        puts $out "# Speed grade with clk_pll at [sdc_word $grade_pll_period {}] ns and clk_cfg at\
+            [sdc_word $grade_cfg_period {}] ns"
+        puts $out ""
+    }
     puts $out "# Written by the hand-off stage from the mode's constraints, with their comments, on the routed layout."
     puts $out "# Each port budget counts from its clock's arrival at the register given by -reference_pin, the"
     puts $out "# register nearest the mean arrival of the block's tree. Read it with the hand-off netlist."

@@ -11,6 +11,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from grades import GRADES, chosen
+
 ROOT = Path(__file__).resolve().parents[2]
 SCRIPT = ROOT / "tests" / "handoff" / "clock_budget.tcl"
 CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
@@ -45,11 +47,12 @@ endmodule
 """
 
 
-def run_session(args, mode, corner, offsets, name, side="flat", lines=()):
+def run_session(args, grade, mode, corner, offsets, name, side="flat", lines=()):
     """Run one timing session and return its output, or None when it did not run to its end."""
     work = Path(args.work)
     environment = dict(os.environ, BUDGET_HANDOFF=str(Path(args.handoff).resolve()), BUDGET_CORNER=corner,
-                       BUDGET_MODE=mode, BUDGET_OFFSETS=" ".join(f"{offset:.4f}" for offset in offsets),
+                       BUDGET_MODE=mode, BUDGET_VIEW=grade.view(mode), BUDGET_PLL_PERIOD=f"{grade.pll_period:g}",
+                       BUDGET_OFFSETS=" ".join(f"{offset:.4f}" for offset in offsets),
                        BUDGET_SRAM_LIB=str(Path(args.sram_lib).resolve()), BUDGET_SIDE=side)
     if side == "top":
         (work / "budget_top.v").write_text(TOP)
@@ -57,7 +60,7 @@ def run_session(args, mode, corner, offsets, name, side="flat", lines=()):
         environment.update(BUDGET_TOP=str((work / "budget_top.v").resolve()),
                            BUDGET_TOP_SDC=str((work / f"{name}.sdc").resolve()))
     command = [args.sta, "-no_init", "-no_splash", "-exit", str(SCRIPT)]
-    say(f"session {name} ({side}, {mode}, {corner}, clk_cfg offsets {' '.join(map(str, offsets)) or 'none'})")
+    say(f"session {name} ({grade.name}, {side}, {mode}, {corner}, clk_cfg offsets {' '.join(map(str, offsets)) or 'none'})")
     try:
         result = subprocess.run(command, cwd=ROOT, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
                                 text=True, timeout=SESSION_SECONDS)
@@ -67,10 +70,13 @@ def run_session(args, mode, corner, offsets, name, side="flat", lines=()):
     except subprocess.TimeoutExpired:
         status, text = -2, f"timed out after {SESSION_SECONDS} s\n"
     (work / f"{name}.log").write_text(text)
-    errors = [line for line in text.splitlines() if line.startswith(("Error", "ERROR")) or "Assertion" in line]
+    # Fail on a warning too, because a SPEF node that the timer can't place drops its parasitics
+    # without an error
+    errors = [line for line in text.splitlines()
+              if line.startswith(("Error", "ERROR", "Warning", "[WARNING")) or "Assertion" in line]
     if status != 0 or errors or "budget: done" not in text:
-        fail(f"session {name} ended with status {status} before its end ({(errors or text.splitlines()[-1:] or [''])[0]});"
-             f" see {work / (name + '.log')}")
+        reason = errors[0] if errors else f"no end line, last: {(text.splitlines()[-1:] or [''])[0]}"
+        fail(f"session {name}: exit {status}, {reason}; see {work / (name + '.log')}")
         return None
     say(f"session {name} done")
     return text
@@ -171,12 +177,16 @@ def verdict_at(checks, skews, offset):
     return misses
 
 
-def sdc_bound(path, pattern, name):
-    """Read one set_max_delay value from a mode's constraints."""
-    for line in Path(path).read_text().splitlines():
-        match = re.match(rf"set_max_delay ({NUMBER}) -ignore_clock_latency {pattern}\s*$", line.strip())
-        if match:
-            return float(match.group(1))
+def sdc_bound(path, patterns, name):
+    """Read the set_max_delay value of the first pattern that a mode's constraints hold.
+
+    The patterns go from the most specific exception to the widest, as the timer ranks them."""
+    lines = [line.strip() for line in Path(path).read_text().splitlines()]
+    for pattern in patterns:
+        for line in lines:
+            match = re.match(rf"set_max_delay ({NUMBER}) -ignore_clock_latency {pattern}\s*$", line)
+            if match:
+                return float(match.group(1))
     fail(f"no bound for {name} in {path}")
     return None
 
@@ -227,35 +237,24 @@ def parse_top(text, name):
     return found
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Derive the clk_pll to clk_cfg pin window and the port bounds.")
-    parser.add_argument("--handoff", default="build/handoff", help="hand-off folder (netlist, SPEF, plain SDC)")
-    parser.add_argument("--sram-lib", default="build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib",
-                        help="the SRAM's run-time Liberty")
-    parser.add_argument("--work", default="build/handoff_budget", help="folder for the session logs")
-    parser.add_argument("--out", default="build/handoff_budget/budget.json", help="result file")
-    parser.add_argument("--step", type=float, default=0.01, help="rounding of every figure toward the safe side, ns")
-    parser.add_argument("--beyond", type=float, default=0.02, help="offset past each edge that must miss, ns")
-    parser.add_argument("--sta", default="sta", help="OpenSTA command")
-    args = parser.parse_args()
-    os.chdir(ROOT)
-    Path(args.work).mkdir(parents=True, exist_ok=True)
-
+def grade_budget(args, grade):
+    """Derive the window and the bounds of one speed grade from its constraints and models."""
     handoff = Path(args.handoff)
-    needed = [handoff / "panpipe_acq.v", Path(args.sram_lib)]
-    needed += [handoff / f"panpipe_acq_{corner}.spef" for corner in CORNERS]
-    needed += [handoff / f"panpipe_acq_{mode}.sdc" for mode in ("acquisition", "monitor")]
-    for path in needed:
+    label = grade.name
+    suffix = grade.suffix
+    for mode in ("acquisition", "monitor"):
+        path = handoff / f"panpipe_acq_{grade.view(mode)}.sdc"
         if not path.is_file():
-            fail(f"missing input {path}")
+            fail(f"{label}: missing input {path}")
 
     # Measure the crossing at offset 0 and the port paths
-    first = [("acquisition", corner, [0.0], f"measure_{corner}") for corner in CORNERS]
-    first.append(("monitor", SLOW, [], f"ports_monitor_{SLOW}"))
+    first = [("acquisition", corner, [0.0], f"measure_{corner}{suffix}") for corner in CORNERS]
+    first.append(("monitor", SLOW, [], f"ports_monitor_{SLOW}{suffix}"))
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-        texts = dict(zip([job[3] for job in first], pool.map(lambda job: run_session(args, *job), first)))
+        texts = dict(zip([job[3] for job in first], pool.map(lambda job: run_session(args, grade, *job), first)))
 
-    result = {"pin_skew_ns": {}, "bounds": {}, "detail": {"handoff": str(handoff), "corners": {}, "ports": {}}}
+    result = {"pll_period_ns": grade.pll_period, "cfg_period_ns": grade.cfg_period, "pin_skew_ns": {}, "bounds": {},
+              "detail": {"handoff": str(handoff), "corners": {}, "ports": {}}}
     windows = {}
     parsed = {}
     for mode, corner, offsets, name in first:
@@ -272,21 +271,21 @@ def main():
                                        for (offset, source, target, delay), value in checks.items()},
                     "crossing": skews[0.0]}
                 detail["window"] = windows[corner]
-                print(f"clock budget: {corner}: crossing skew {skews[0.0]['worst_ns']:+.4f} ns over "
-                      f"{skews[0.0]['pairs']} pairs, delta {skews[0.0]['delta_low_ns']:+.4f} to "
-                      f"{skews[0.0]['delta_high_ns']:+.4f} ns", flush=True)
-                print(f"clock budget: {corner}: window {windows[corner]['min']:+.2f} "
-                      f"({windows[corner]['min_limited_by']}) to {windows[corner]['max']:+.2f} ns "
-                      f"({windows[corner]['max_limited_by']})", flush=True)
+                say(f"{label}, {corner}: crossing skew {skews[0.0]['worst_ns']:+.4f} ns over "
+                    f"{skews[0.0]['pairs']} pairs, delta {skews[0.0]['delta_low_ns']:+.4f} to "
+                    f"{skews[0.0]['delta_high_ns']:+.4f} ns")
+                say(f"{label}, {corner}: window {windows[corner]['min']:+.2f} "
+                    f"({windows[corner]['min_limited_by']}) to {windows[corner]['max']:+.2f} ns "
+                    f"({windows[corner]['max_limited_by']})")
 
     # Time the crossing at each edge and a little beyond it
     second = []
     for corner, edges in windows.items():
         offsets = [round(offset, 4) for offset in (edges["min"], edges["min"] - args.beyond, edges["max"],
                                                     edges["max"] + args.beyond)]
-        second.append(("acquisition", corner, offsets, f"verify_{corner}"))
+        second.append(("acquisition", corner, offsets, f"verify_{corner}{suffix}"))
     with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-        verified = dict(zip([job[3] for job in second], pool.map(lambda job: run_session(args, *job), second)))
+        verified = dict(zip([job[3] for job in second], pool.map(lambda job: run_session(args, grade, *job), second)))
     for mode, corner, offsets, name in second:
         if verified[name] is None:
             continue
@@ -303,27 +302,28 @@ def main():
                                                  for source, target in DIRECTIONS for delay in ("max", "min"))}
             expected_miss = role in ("below min", "above max")
             state = "misses (" + "; ".join(misses) + ")" if misses else "passes"
-            print(f"clock budget: {corner}: offset {offset:+.2f} ns ({role}) {state}", flush=True)
+            say(f"{label}, {corner}: offset {offset:+.2f} ns ({role}) {state}")
             if bool(misses) != expected_miss:
-                fail(f"{corner}: offset {offset:+.2f} ns ({role}) {state}")
+                fail(f"{label}, {corner}: offset {offset:+.2f} ns ({role}) {state}")
         result["detail"]["corners"][corner]["verified"] = lines
         result["pin_skew_ns"][corner] = {"min": edges["min"], "max": edges["max"]}
 
     # Bound the two ports from the slow corner of each functional mode
     budgets = {"core_rst_n": [], "dem_slow_ack": []}
-    for mode, name in (("acquisition", f"measure_{SLOW}"), ("monitor", f"ports_monitor_{SLOW}")):
+    for mode, name in (("acquisition", f"measure_{SLOW}{suffix}"), ("monitor", f"ports_monitor_{SLOW}{suffix}")):
         if name not in parsed:
             continue
-        sdc = handoff / f"panpipe_acq_{mode}.sdc"
-        reset_bound = sdc_bound(sdc, r"-from \[get_ports core_rst_n\]", "core_rst_n")
-        ack_bound = sdc_bound(sdc, r"-from \[get_clocks clk_dem\] -to \[get_clocks clk_core\]", "dem_slow_ack")
+        sdc = handoff / f"panpipe_acq_{grade.view(mode)}.sdc"
+        reset_bound = sdc_bound(sdc, [r"-from \[get_ports core_rst_n\]"], "core_rst_n")
+        ack_bound = sdc_bound(sdc, [r"-from \[get_ports dem_slow_ack\] -to \[get_clocks clk_core\]",
+                                    r"-from \[get_clocks clk_dem\] -to \[get_clocks clk_core\]"], "dem_slow_ack")
         ports = parsed[name][2]
         for pin, bound in (("core_rst_n", reset_bound), ("dem_slow_ack", ack_bound)):
             budget = port_budget(ports, pin, bound, mode, args.step)
             if budget is not None:
                 budgets[pin].append(budget)
-                print(f"clock budget: {pin}, {mode}: bound {bound} ns, internal {budget['worst']['internal_ns']:.4f} ns "
-                      f"to {budget['worst']['endpoint']}, top {budget['top_ns_exact']:.4f} ns", flush=True)
+                say(f"{label}, {pin}, {mode}: bound {bound} ns, internal {budget['worst']['internal_ns']:.4f} ns "
+                    f"to {budget['worst']['endpoint']}, top {budget['top_ns_exact']:.4f} ns")
     for mode, corner, offsets, name in first:
         if corner != SLOW and name in parsed:
             result["detail"]["ports"][f"{mode} {corner}"] = {
@@ -341,10 +341,10 @@ def main():
         margins = {pin: [] for pin in values}
         for round_name in ("first", "final"):
             lines = {pin: bound_lines(pin, value) for pin, value in values.items()}
-            jobs = [(mode, SLOW, [], f"top_{round_name}_{mode}", "top", lines["core_rst_n"] + lines["dem_slow_ack"])
+            jobs = [(mode, SLOW, [], f"top_{round_name}_{mode}{suffix}", "top", lines["core_rst_n"] + lines["dem_slow_ack"])
                     for mode in ("acquisition", "monitor")]
             with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-                tops = list(pool.map(lambda job: run_session(args, *job), jobs))
+                tops = list(pool.map(lambda job: run_session(args, grade, *job), jobs))
             for job, text in zip(jobs, tops):
                 if text is None:
                     continue
@@ -356,8 +356,8 @@ def main():
                     required, holds = found[pin]
                     margin = round(value - required, 4)
                     margins[pin].append(margin)
-                    print(f"clock budget: {job[3]}: {pin} bound {value:.2f} ns, required {required:.4f} ns at the pin "
-                          f"(model setup {margin:+.4f} ns), {holds} hold paths", flush=True)
+                    say(f"{job[3]}: {pin} bound {value:.2f} ns, required {required:.4f} ns at the pin "
+                        f"(model setup {margin:+.4f} ns), {holds} hold paths")
                     if holds:
                         fail(f"{job[3]}: u_block/{pin} still has {holds} hold paths")
                     if round_name == "final" and required > exact[pin] + 1e-4:
@@ -388,26 +388,56 @@ def main():
         result["detail"]["ports"]["slow corner"] = budgets
         result["detail"]["ports"]["model_setup_at_pin_ns"] = margins
     else:
-        fail("the port bounds are incomplete")
+        fail(f"{label}: the port bounds are incomplete")
 
     for corner in CORNERS:
         if corner not in result["pin_skew_ns"]:
-            fail(f"no verified window at {corner}")
+            fail(f"{label}: no verified window at {corner}")
+    return result
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Derive the clk_pll to clk_cfg pin window and the port bounds.")
+    parser.add_argument("--handoff", default="build/handoff", help="hand-off folder (netlist, SPEF, plain SDC)")
+    parser.add_argument("--sram-lib", default="build/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lib",
+                        help="the SRAM's run-time Liberty")
+    parser.add_argument("--work", default="build/handoff_budget", help="folder for the session logs")
+    parser.add_argument("--out", default="build/handoff_budget/budget.json", help="result file")
+    parser.add_argument("--grades", nargs="+", default=list(GRADES), help="speed grades to derive (75, fast)")
+    parser.add_argument("--step", type=float, default=0.01, help="rounding of every figure toward the safe side, ns")
+    parser.add_argument("--beyond", type=float, default=0.02, help="offset past each edge that must miss, ns")
+    parser.add_argument("--sta", default="sta", help="OpenSTA command")
+    args = parser.parse_args()
+    os.chdir(ROOT)
+    Path(args.work).mkdir(parents=True, exist_ok=True)
+    grades = chosen(args.grades)
+
+    handoff = Path(args.handoff)
+    needed = [handoff / "panpipe_acq.v", Path(args.sram_lib)]
+    needed += [handoff / f"panpipe_acq_{corner}.spef" for corner in CORNERS]
+    for path in needed:
+        if not path.is_file():
+            fail(f"missing input {path}")
+
+    # Derive each grade's figures, the grades side by side with two sessions each
+    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
+        results = dict(zip([grade.key for grade in grades], pool.map(lambda grade: grade_budget(args, grade), grades)))
 
     out = Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)
-    result["detail"]["failures"] = failures
-    out.write_text(json.dumps(result, indent=2) + "\n")
-    print(f"clock budget: wrote {out}", flush=True)
+    out.write_text(json.dumps({"grades": results, "failures": failures}, indent=2) + "\n")
+    say(f"wrote {out}")
     if failures:
-        print(f"clock budget: FAIL ({len(failures)} problems)")
+        print(f"clock budget: FAIL ({len(failures)} problems)", flush=True)
         return 1
-    for corner, edges in result["pin_skew_ns"].items():
-        print(f"clock budget: {corner}: clk_cfg pin arrival less clk_pll pin arrival {edges['min']:+.2f} to "
-              f"{edges['max']:+.2f} ns")
-    for pin, bound in result["bounds"].items():
-        print(f"clock budget: {pin}: {bound['sdc'][0]}")
-    print("clock budget: PASS")
+    for grade in grades:
+        result = results[grade.key]
+        for corner, edges in result["pin_skew_ns"].items():
+            say(f"{grade.name}, {corner}: clk_cfg pin arrival less clk_pll pin arrival {edges['min']:+.2f} to "
+                f"{edges['max']:+.2f} ns")
+        for pin, bound in result["bounds"].items():
+            say(f"{grade.name}, {pin}: {bound['sdc'][0]}")
+    print(f"clock budget: PASS for the {' and the '.join(grade.name for grade in grades)}", flush=True)
     return 0
 
 

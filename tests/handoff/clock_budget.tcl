@@ -3,21 +3,23 @@
 set handoff $::env(BUDGET_HANDOFF)
 set corner $::env(BUDGET_CORNER)
 set mode $::env(BUDGET_MODE)
+set view $::env(BUDGET_VIEW)
 set pdk $::env(PDK_ROOT)/sky130A/libs.ref
 read_liberty $pdk/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 
 # Time the port bounds in a small top around the block's model
 # The model's setup arcs at each pin stay in place, so the timer takes them as the margin of the bound.
 if {$::env(BUDGET_SIDE) eq "top"} {
-    read_liberty $handoff/panpipe_acq_${mode}_$corner.lib
+    read_liberty $handoff/panpipe_acq_${view}_$corner.lib
     read_verilog $::env(BUDGET_TOP)
     link_design budget_top
-    create_clock -name clk_pll -period 13.333 [get_ports clk_pll]
-    create_clock -name clk_cfg -period 26.666 -waveform {0 13.333} [get_ports clk_cfg]
+    set pll_period $::env(BUDGET_PLL_PERIOD)
+    create_clock -name clk_pll -period $pll_period [get_ports clk_pll]
+    create_clock -name clk_cfg -period [expr {2.0 * $pll_period}] -waveform [list 0 $pll_period] [get_ports clk_cfg]
     create_clock -name clk_ref -period 41.666 [get_ports clk_ref]
     create_clock -name clk_dem -period 15.380 [get_ports clk_dem]
     source $::env(BUDGET_TOP_SDC)
-    puts "budget: session top $mode $corner"
+    puts "budget: session top $view $corner"
     foreach pin {core_rst_n dem_slow_ack} {
         set paths [find_timing_paths -to [get_pins u_block/$pin] -path_delay max -group_path_count 1]
         if {[llength $paths] != 1 || ![[lindex $paths 0] is_path_delay]} {
@@ -44,9 +46,9 @@ read_liberty $::env(BUDGET_SRAM_LIB)
 read_verilog $handoff/panpipe_acq.v
 link_design panpipe_acq
 read_spef $handoff/panpipe_acq_$corner.spef
-set sdc $handoff/panpipe_acq_$mode.sdc
+set sdc $handoff/panpipe_acq_$view.sdc
 read_sdc $sdc
-puts "budget: session $mode $corner"
+puts "budget: session $view $corner"
 
 # Keep the constraints' derates, to put them back after each measurement without them
 set derates {}

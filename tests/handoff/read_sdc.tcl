@@ -13,3 +13,13 @@ puts "read_sdc: linked panpipe_acq"
 # Read the constraints
 read_sdc $::env(CHECK_SDC)
 puts "read_sdc: read $::env(CHECK_SDC)"
+
+# Report the worst setup path of the register crossing in each direction, whose clock edges give
+# the relation that the crossing is timed in
+if {[info exists ::env(CHECK_CROSSING)]} {
+    foreach {from to} {clk_cfg clk_core clk_core clk_cfg} {
+        puts "read_sdc: crossing $from $to"
+        report_checks -from [get_clocks $from] -to [get_clocks $to] -path_delay max -format full -digits 4
+    }
+}
+puts "read_sdc: done"

@@ -15,10 +15,11 @@ from pathlib import Path
 
 import klayout.db as db
 
+from grades import DEM_INPUT_DELAY_NS, DEM_PERIOD_NS, FUNCTIONAL_MODES, GRADES, REF_PERIOD_NS, chosen
+
 ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
 TOP = "panpipe_acq"
-MODES = ("acquisition", "monitor")
 CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
 GDS_METALS = {68: "met1", 69: "met2", 70: "met3", 71: "met4", 72: "met5"}
 GDS_PIN, GDS_LABEL, GDS_BOUNDARY = 16, 5, (235, 4)
@@ -27,10 +28,10 @@ EDGES = ("north", "south", "east", "west")
 EXCEPTIONS = ("set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay", "set_case_analysis",
               "set_disable_timing", "set_clock_groups", "create_generated_clock")
 # Let the model give a port at most half the 50 ps hold uncertainty more slack than the flat block,
-# and at most a quarter of the 0.40 ns setup uncertainty at 75 MHz less
+# and at most a quarter of the grade's clk_pll setup uncertainty less (0.40 ns at 75 MHz)
 OPTIMISTIC_NS = 0.025
-PESSIMISTIC_NS = 0.100
 SESSION_SECONDS = 900
+NUMBER = r"-?\d+(?:\.\d+)?"
 
 failures = []
 
@@ -391,24 +392,125 @@ def sta_command(script):
     return ["sta", "-no_init", "-no_splash", "-exit", str(script)]
 
 
-def check_sdc_reading(handoff, work, modes):
+def check_sdc_reading(handoff, work, views):
+    """Read each hand-off SDC in a plain session and return the crossing reports of the acquisition views."""
     print("handoff check: each hand-off SDC read in a plain timing session", flush=True)
     jobs = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
-        for mode in modes:
-            sdc = handoff / f"{TOP}_{mode}.sdc"
+        for view in views:
+            sdc = handoff / f"{TOP}_{view}.sdc"
             if not sdc.is_file():
                 item(f"{sdc.name} present", False)
                 continue
             check_sdc_text(sdc)
             environment = {"CHECK_HANDOFF": str(handoff), "CHECK_SDC": str(sdc)}
-            jobs[mode] = pool.submit(run, sta_command(HERE / "read_sdc.tcl"), environment, work / f"read_{mode}.log")
-    for mode, job in jobs.items():
+            if view.startswith("acquisition"):
+                environment["CHECK_CROSSING"] = "1"
+            jobs[view] = pool.submit(run, sta_command(HERE / "read_sdc.tcl"), environment, work / f"read_{view}.log")
+    crossings = {}
+    for view, job in jobs.items():
         status, text = job.result()
         complaints = [line for line in text.splitlines() if re.match(r"\s*(Warning|Error|\[WARNING|\[ERROR)", line)]
-        finished = "read_sdc: read " in text
-        item(f"{TOP}_{mode}.sdc read without a warning", status == 0 and finished and not complaints,
+        finished = "read_sdc: read " in text and "read_sdc: done" in text
+        item(f"{TOP}_{view}.sdc read without a warning", status == 0 and finished and not complaints,
              f"exit {status}, {len(complaints)} warnings or errors" + (f", first: {complaints[0].strip()}" if complaints else ""))
+        crossings[view] = read_crossings(text)
+    return crossings
+
+
+def read_crossings(text):
+    """Return {(launch clock, capture clock): capture edge less launch edge} of the crossing reports."""
+    relations = {}
+    for source, target, report in re.findall(r"^read_sdc: crossing (\S+) (\S+)\n(.*?)(?=^read_sdc: )", text,
+                                             re.MULTILINE | re.DOTALL):
+        edges = re.findall(rf"^\s*{NUMBER}\s+({NUMBER})\s+clock (\S+) \((?:rise|fall) edge\)", report, re.MULTILINE)
+        if len(edges) >= 2 and edges[0][1] == source and edges[1][1] == target:
+            relations[(source, target)] = float(edges[1][0]) - float(edges[0][0])
+    return relations
+
+
+# Periods and bounds of each grade
+
+def clocks_text(names):
+    return re.escape(f"[get_clocks {names if ' ' not in names else '{' + names + '}'}]")
+
+
+def max_delay(source, target):
+    return rf"set_max_delay ({NUMBER}) -ignore_clock_latency -from {clocks_text(source)} -to {clocks_text(target)}$"
+
+
+def expected_figures(grade, mode):
+    """Return (what, SDC line pattern with the figure as its group, figure) of one grade's mode.
+
+    Every bound that the constraints derive from a clk_pll or clk_cfg period follows the grade."""
+    pll, cfg = grade.pll_period, grade.cfg_period
+    reset = rf"set_max_delay ({NUMBER}) -ignore_clock_latency -from \[get_ports core_rst_n\]$"
+    outputs = rf"set_output_delay -clock clk_core .*-max ({NUMBER}) \[get_ports -filter \{{direction == output\}} dem_\*\]$"
+    uncertainty = lambda clock: rf"set_clock_uncertainty -setup ({NUMBER}) \[get_clocks {clock}\]$"
+    acknowledge = (rf"set_max_delay ({NUMBER}) -ignore_clock_latency -from \[get_ports dem_slow_ack\] "
+                   rf"-to {clocks_text('clk_core')}$")
+    if mode == "shift":
+        return [("core_rst_n bound, the functional modes' bound of the 75 MHz grade", reset, GRADES["75"].pll_period)]
+    figures = [
+        ("clk_cfg period, twice clk_pll's", rf"create_clock -name clk_cfg -period ({NUMBER}) ", cfg),
+        ("clk_cfg falling edge, edge-aligned with clk_pll", rf"create_clock -name clk_cfg .*-waveform \{{0 ({NUMBER})\}}", pll),
+        ("clk_cfg setup uncertainty, 3% of its period", uncertainty("clk_cfg"), grade.cfg_uncertainty),
+        ("ready flag from clk_ref to clk_cfg, one clk_cfg period", max_delay("clk_ref", "clk_cfg"), cfg),
+        ("core_rst_n bound, one clk_pll period", reset, pll),
+    ]
+    if mode == "acquisition":
+        figures += [
+            ("clk_pll period", rf"create_clock -name clk_pll -period ({NUMBER}) ", pll),
+            ("clk_pll setup uncertainty, 3% of its period", uncertainty("clk_pll"), grade.pll_uncertainty),
+            ("clk_core setup uncertainty, as clk_pll's", uncertainty("clk_core"), grade.pll_uncertainty),
+            ("demodulator output budget, 40% of clk_core's period", outputs, round(0.4 * pll, 4)),
+            ("FIFOs from clk_dem to clk_core, one clk_pll period", max_delay("clk_dem", "clk_core"), pll),
+            ("dem_slow_ack, one clk_pll period after its input delay", acknowledge, round(pll + DEM_INPUT_DELAY_NS, 4)),
+            ("FIFO pointers from clk_core to clk_dem, one clk_pll period", max_delay("clk_core", "clk_dem"), pll),
+            ("switch crossings from clk_ref, one clk_pll period", max_delay("clk_ref", "clk_pll clk_core"), pll),
+            ("switch crossings to clk_ref, one clk_pll period", max_delay("clk_pll clk_core", "clk_ref"), pll),
+        ]
+    else:
+        figures += [
+            ("demodulator output budget, 40% of clk_ref's period", outputs, round(0.4 * REF_PERIOD_NS, 4)),
+            ("dem_slow_ack and the FIFOs from clk_dem to clk_core, one clk_dem period", max_delay("clk_dem", "clk_core"),
+             DEM_PERIOD_NS),
+            ("FIFO pointers from clk_core to clk_dem, one clk_dem period", max_delay("clk_core", "clk_dem"), DEM_PERIOD_NS),
+            ("register crossing from clk_cfg to clk_core, one clk_pll period", max_delay("clk_cfg", "clk_core"), pll),
+            ("register crossing from clk_core to clk_cfg, one clk_pll period", max_delay("clk_core", "clk_cfg"), pll),
+        ]
+    return figures
+
+
+def check_grade_figures(handoff, grade, mode, crossings):
+    """Hold one grade's hand-off SDC of a mode to the grade's periods and bounds."""
+    view = grade.view(mode) if mode != "shift" else "shift"
+    path = handoff / f"{TOP}_{view}.sdc"
+    if not path.is_file():
+        item(f"{path.name} present for the {grade.name}", False)
+        return
+    lines = [line.strip() for line in path.read_text().splitlines() if line.strip() and not line.strip().startswith("#")]
+    wrong = []
+    for what, pattern, figure in expected_figures(grade, mode):
+        found = [float(match.group(1)) for match in (re.match(pattern, line) for line in lines) if match]
+        if len(found) != 1 or abs(found[0] - figure) > 0.0005:
+            wrong.append(f"{what}: {found if found else 'no line'} against {figure:g} ns")
+    count = len(expected_figures(grade, mode))
+    item(f"{path.name}: periods and bounds of the {grade.name} (clk_pll {grade.pll_period:g} ns)", not wrong,
+         f"{count - len(wrong)} of {count} as the grade gives them" + (f", {'; '.join(wrong[:3])}" if wrong else ""))
+
+    # Time the register crossing of acquisition in one clk_pll period each way, with no exception
+    if mode == "acquisition":
+        relations = crossings.get(view, {})
+        excepted = [line for line in lines if line.split()[0] in ("set_false_path", "set_multicycle_path", "set_max_delay",
+                                                                  "set_min_delay", "set_clock_groups")
+                    and "clk_cfg" in line and "clk_core" in line]
+        wrong = [pair for pair in (("clk_cfg", "clk_core"), ("clk_core", "clk_cfg"))
+                 if abs(relations.get(pair, -1.0) - grade.pll_period) > 0.0005]
+        item(f"{path.name}: register crossing timed in one clk_pll period each way", not wrong and not excepted,
+             (", ".join(f"{source} to {target} {value:g} ns" for (source, target), value in sorted(relations.items()))
+              or "no crossing reported") + (f", against {grade.pll_period:g} ns" if wrong else "")
+             + (f", {len(excepted)} exceptions between the two clocks" if excepted else ""))
 
 
 # Timing model against the flat block
@@ -536,34 +638,42 @@ def compare_paths(flat, model, master):
     return rows, missing, sorted(apart)
 
 
-def check_model(handoff, work, lef_pins, modes, corners):
+def check_model(handoff, work, lef_pins, grades, corners):
     print("handoff check: timing models against the flat block on the same layout", flush=True)
     ports = port_list(lef_pins)
     wrapper = work / "wrapper.v"
     write_wrapper(ports, wrapper)
     sides = ("flat", "model", "model_raw")
+    views = [(grade, mode, grade.view(mode)) for grade in grades for mode in FUNCTIONAL_MODES]
     jobs = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
-        for mode in modes:
-            sdc_lines = (handoff / f"{TOP}_{mode}.sdc").read_text().splitlines()
+        for grade, mode, view in views:
+            sdc_path = handoff / f"{TOP}_{view}.sdc"
+            if not sdc_path.is_file():
+                item(f"{sdc_path.name} present for the model comparison", False)
+                continue
+            sdc_lines = sdc_path.read_text().splitlines()
             for side in sides:
-                sdc = work / f"boundary_{mode}_{side}.sdc"
+                sdc = work / f"boundary_{view}_{side}.sdc"
                 sdc.write_text(boundary_sdc(sdc_lines, side))
                 for corner in corners:
-                    environment = {"CHECK_HANDOFF": str(handoff), "CHECK_SIDE": side, "CHECK_MODE": mode,
+                    environment = {"CHECK_HANDOFF": str(handoff), "CHECK_SIDE": side, "CHECK_MODE": view,
                                    "CHECK_CORNER": corner, "CHECK_SDC": str(sdc), "CHECK_WRAPPER": str(wrapper)}
-                    jobs[(mode, corner, side)] = pool.submit(run, sta_command(HERE / "port_timing.tcl"), environment,
-                                                             work / f"port_timing_{mode}_{corner}_{side}.log")
+                    jobs[(view, corner, side)] = pool.submit(run, sta_command(HERE / "port_timing.tcl"), environment,
+                                                             work / f"port_timing_{view}_{corner}_{side}.log")
     figures = {}
-    for mode in modes:
+    for grade, mode, view in views:
+        if (view, corners[0], sides[0]) not in jobs:
+            continue
         master = "clk_pll" if mode == "acquisition" else "clk_ref"
+        pessimistic_limit = grade.pessimistic_ns
         for corner in corners:
             paths = {}
             for side in sides:
-                status, text = jobs[(mode, corner, side)].result()
+                status, text = jobs[(view, corner, side)].result()
                 complaints = [line for line in text.splitlines() if re.match(r"\s*(Warning|Error)", line)
                               and "No common period" not in line]
-                item(f"{side} port timing, {mode} at {corner}", status == 0 and "port_timing: done" in text
+                item(f"{side} port timing, {view} at {corner}", status == 0 and "port_timing: done" in text
                      and not complaints, f"exit {status}" + (f", {complaints[0].strip()}" if complaints else ""))
                 paths[side] = read_paths(text)
                 if side == "flat":
@@ -572,18 +682,18 @@ def check_model(handoff, work, lef_pins, modes, corners):
             # Compare the port checks
             rows, missing, apart = compare_paths(paths["flat"], paths["model"], master)
             raw_rows, _, _ = compare_paths(paths["flat"], paths["model_raw"], master)
-            with open(work / f"compare_{mode}_{corner}.txt", "w") as out:
+            with open(work / f"compare_{view}_{corner}.txt", "w") as out:
                 out.write("difference_ns port check flat_slack_ns\n")
                 for difference, port, check, slack in sorted(rows, key=lambda row: -abs(row[0])):
                     out.write(f"{difference:+.4f} {port} {check} {slack:.4f}\n")
             optimistic = max(rows, default=(0.0, "", "", 0.0))
             pessimistic = min(rows, default=(0.0, "", "", 0.0))
             raw = max(raw_rows, key=lambda row: abs(row[0]), default=(0.0, "", "", 0.0))
-            item(f"port checks of the {mode} model at {corner}", bool(rows) and not missing,
+            item(f"port checks of the {view} model at {corner}", bool(rows) and not missing,
                  f"{len(rows)} compared" + (f", {len(missing)} on one side only {missing[:3]}" if missing else ""))
-            item(f"port timing of the {mode} model at {corner} within +{OPTIMISTIC_NS * 1000:.0f}/-"
-                 f"{PESSIMISTIC_NS * 1000:.0f} ps", bool(rows) and optimistic[0] <= OPTIMISTIC_NS
-                 and pessimistic[0] >= -PESSIMISTIC_NS,
+            item(f"port timing of the {view} model at {corner} within +{OPTIMISTIC_NS * 1000:.0f}/-"
+                 f"{pessimistic_limit * 1000:g} ps", bool(rows) and optimistic[0] <= OPTIMISTIC_NS
+                 and pessimistic[0] >= -pessimistic_limit,
                  f"model slack minus flat slack from {pessimistic[0] * 1000:+.1f} ps ({pessimistic[1]} "
                  f"{pessimistic[2]}) to {optimistic[0] * 1000:+.1f} ps ({optimistic[1]} {optimistic[2]})")
             print(f"handoff check: note: without the top's derate the model differs by up to {raw[0] * 1000:+.1f} ps "
@@ -594,24 +704,24 @@ def check_model(handoff, work, lef_pins, modes, corners):
 
             # Compare the clock insertion
             generated = dict(re.findall(r"create_generated_clock -name (\S+) .*-master_clock (\S+)",
-                                        (handoff / f"{TOP}_{mode}.sdc").read_text()))
+                                        (handoff / f"{TOP}_{view}.sdc").read_text()))
             flat_latency = read_flat_latency(flat_text, generated)
-            model_latency = read_model_latency(handoff / f"{TOP}_{mode}_{corner}.lib")
+            model_latency = read_model_latency(handoff / f"{TOP}_{view}_{corner}.lib")
             worst, worst_where = 0.0, ""
             for clock, (low, high) in sorted(model_latency.items()):
                 if clock not in flat_latency:
-                    item(f"insertion of {clock} in the flat {mode} block at {corner}", False)
+                    item(f"insertion of {clock} in the flat {view} block at {corner}", False)
                     continue
-                print(f"handoff check: {mode} {corner} {clock} insertion: model {low:.3f} to {high:.3f} ns, flat "
+                print(f"handoff check: {view} {corner} {clock} insertion: model {low:.3f} to {high:.3f} ns, flat "
                       f"{flat_latency[clock][0]:.3f} to {flat_latency[clock][1]:.3f} ns", flush=True)
                 for label, model_value, flat_value in (("min", low, flat_latency[clock][0]),
                                                        ("max", high, flat_latency[clock][1])):
                     if abs(model_value - flat_value) >= abs(worst):
                         worst, worst_where = model_value - flat_value, f"{clock} {label}"
-            item(f"clock insertion of the {mode} model at {corner} within {OPTIMISTIC_NS * 1000:.0f} ps",
+            item(f"clock insertion of the {view} model at {corner} within {OPTIMISTIC_NS * 1000:.0f} ps",
                  bool(worst_where) and abs(worst) <= OPTIMISTIC_NS,
                  f"{len(model_latency)} clocks, largest difference {worst * 1000:+.1f} ps at {worst_where}")
-            figures[(mode, corner)] = (pessimistic, optimistic, len(rows), worst, worst_where, raw)
+            figures[(view, corner)] = (pessimistic, optimistic, len(rows), worst, worst_where, raw)
     return figures
 
 
@@ -632,7 +742,7 @@ def port_clocks(sdc_lines, ports):
     return clocks
 
 
-def check_manifest(handoff):
+def check_manifest(handoff, grades):
     path = handoff / "manifest.json"
     if not path.is_file():
         item("manifest present", False, str(path))
@@ -648,6 +758,19 @@ def check_manifest(handoff):
          f"{' (dirty)' if manifest.get('dirty') else ''}, signed off {manifest.get('signed_off')}"
          + (f", {len(wrong)} differ {wrong[:3]}" if wrong else ""))
 
+    # Find each grade's constraints and models among the listed files
+    listed = {entry["name"]: entry for entry in manifest.get("files", [])}
+    for grade in grades:
+        names = [f"{TOP}_{grade.view(mode)}.sdc" for mode in FUNCTIONAL_MODES] + [f"{TOP}_shift.sdc"]
+        names += [f"{TOP}_{grade.view(mode)}_{corner}.lib" for mode in FUNCTIONAL_MODES
+                  for corner in ("ss_100C_1v60", "tt_025C_1v80", "ff_n40C_1v95")]
+        missing = [name for name in names if name not in listed]
+        untagged = [name for name in names if name in listed and grade.key not in listed[name].get("grades", [])]
+        signoff = manifest.get("grades", {}).get(grade.key, {})
+        item(f"constraints and models of the {grade.name} in the manifest", not missing and not untagged,
+             f"{len(names) - len(missing)} of {len(names)} listed, signed off {signoff.get('signed_off')}"
+             + (f", missing {missing[:3]}" if missing else "") + (f", not marked {untagged[:3]}" if untagged else ""))
+
 
 def layout_from_tools():
     text = (ROOT / "tools" / "tools.mk").read_text()
@@ -660,24 +783,32 @@ def main():
     parser.add_argument("--handoff", default="build/handoff", help="hand-off folder")
     parser.add_argument("--interface", default="doc/interface.rst", help="interface page")
     parser.add_argument("--work", default="build/handoff_check", help="folder for the sessions' files and logs")
+    parser.add_argument("--grades", nargs="+", default=list(GRADES), help="speed grades to check (75, fast)")
     args = parser.parse_args()
     handoff = Path(args.handoff).resolve()
     work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
+    grades = chosen(args.grades)
 
-    check_manifest(handoff)
+    check_manifest(handoff, grades)
     check_pins(handoff, ROOT / args.interface if not Path(args.interface).is_absolute() else Path(args.interface))
-    check_sdc_reading(handoff, work, MODES + ("shift",))
+    views = [grade.view(mode) for grade in grades for mode in FUNCTIONAL_MODES] + ["shift"]
+    crossings = check_sdc_reading(handoff, work, views)
+    print("handoff check: periods and bounds of each speed grade", flush=True)
+    for grade in grades:
+        for mode in FUNCTIONAL_MODES:
+            check_grade_figures(handoff, grade, mode, crossings)
+    check_grade_figures(handoff, GRADES["75"], "shift", crossings)
     _, lef_pins, _ = read_lef(handoff / f"{TOP}.lef")
-    model_figures = check_model(handoff, work, lef_pins, MODES, CORNERS)
+    model_figures = check_model(handoff, work, lef_pins, grades, CORNERS)
 
     # Summarize the figures
     print("handoff check: figures", flush=True)
-    for (mode, corner), (pessimistic, optimistic, compared, latency, latency_where, raw) in model_figures.items():
-        print(f"handoff check:   {mode:11} {corner}: model against flat {pessimistic[0] * 1000:+.1f} to "
+    for (view, corner), (pessimistic, optimistic, compared, latency, latency_where, raw) in model_figures.items():
+        print(f"handoff check:   {view:16} {corner}: model against flat {pessimistic[0] * 1000:+.1f} to "
               f"{optimistic[0] * 1000:+.1f} ps over {compared} port checks ({raw[0] * 1000:+.1f} ps without the top's "
               f"derate), insertion {latency * 1000:+.1f} ps at {latency_where}", flush=True)
-    print(f"handoff check: {'PASS' if not failures else 'FAIL'}" +
+    print(f"handoff check: {'PASS' if not failures else 'FAIL'} for the {' and the '.join(grade.name for grade in grades)}" +
           (f" ({len(failures)} failed: {', '.join(failures[:6])})" if failures else ""), flush=True)
     return 0 if not failures else 1
 

@@ -17,11 +17,11 @@ from pathlib import Path
 HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[2]
 sys.path.insert(0, str(HERE.parent))
-from run import OPTIMISTIC_NS, PESSIMISTIC_NS, compare_paths, layout_from_tools, read_lef, read_paths  # noqa: E402
+from run import OPTIMISTIC_NS, compare_paths, layout_from_tools, read_lef, read_paths  # noqa: E402
+from grades import FUNCTIONAL_MODES as MODES, GRADES, chosen  # noqa: E402
 from constraints import top_constraints  # noqa: E402
 from netlist import write_netlist  # noqa: E402
 
-MODES = ("acquisition", "monitor")
 CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
 SIDES = ("flat", "model")
 STAGES = ("floorplan", "place", "cts", "route")
@@ -71,18 +71,32 @@ def digest(paths, extra=""):
 
 # Budget
 
-def read_budget(path):
-    """Return the pin skew windows and the bounds' SDC lines, or None with the reason."""
+def read_budget(path, grades):
+    """Return each grade's pin skew windows and the bounds' SDC lines, or None with the reason."""
     if not path.is_file():
         return None, f"{path} is missing"
     try:
         budget = json.loads(path.read_text())
-        windows = {corner: (float(budget["pin_skew_ns"][corner]["min"]), float(budget["pin_skew_ns"][corner]["max"]))
-                   for corner in CORNERS}
-        bounds = {port: [str(line) for line in budget["bounds"][port]["sdc"]] for port in BOUND_PORTS}
+        found = {}
+        for grade in grades:
+            figures = budget["grades"][grade.key]
+            windows = {corner: (float(figures["pin_skew_ns"][corner]["min"]), float(figures["pin_skew_ns"][corner]["max"]))
+                       for corner in CORNERS}
+            bounds = {port: [str(line) for line in figures["bounds"][port]["sdc"]] for port in BOUND_PORTS}
+            found[grade.key] = (windows, bounds)
     except (ValueError, KeyError, TypeError) as error:
         return None, f"{path} unreadable: {error!r}"
-    return (windows, bounds), ""
+    return found, ""
+
+
+def layout_targets(budgets):
+    """Return the middle of the windows' overlap at each corner, where the one layout serves every grade."""
+    targets = {}
+    for corner in CORNERS:
+        low = max(windows[corner][0] for windows, _ in budgets.values())
+        high = min(windows[corner][1] for windows, _ in budgets.values())
+        targets[corner] = ((low + high) / 2, low, high)
+    return targets
 
 
 # PLL stand-in in the keep-out
@@ -118,7 +132,8 @@ def run_layout(layout, environment, work, inputs, sdc):
     changed = False
     for stage in STAGES:
         stage_inputs = [HERE / f"{stage}.tcl"] + scripts + (inputs if stage == "floorplan" else [previous, sdc])
-        key = digest(stage_inputs, " ".join(environment.get(f"TOP_PIN_SKEW_TARGET_{scene}", "") for scene in ("SS", "FF")))
+        key = digest(stage_inputs, " ".join(environment.get(name, "") for name in
+                                            ("TOP_LAYOUT_VIEW", "TOP_PIN_SKEW_TARGET_SS", "TOP_PIN_SKEW_TARGET_FF")))
         hash_file = work / f"{stage}.hash"
         output = work / f"{stage}.odb"
         if not changed and output.is_file() and hash_file.is_file() and hash_file.read_text() == key:
@@ -261,105 +276,121 @@ def ground_port_couplings(source, target):
     return nets, moved
 
 
-def timing_sessions(work, environment, sdc_files):
+def timing_sessions(work, environment, sdc_files, grades):
     jobs = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=2) as pool:
-        for side in SIDES:
-            for mode in MODES:
-                for corner in CORNERS:
-                    session = dict(environment, TOP_SIDE=side, TOP_MODE=mode, TOP_CORNER=corner,
-                                   TOP_TIMING_SDC=str(sdc_files[(mode, side)]))
-                    command = ["sta", "-no_init", "-no_splash", "-exit", str(HERE / "timing.tcl")]
-                    jobs[(mode, corner, side)] = pool.submit(run, command, session,
-                                                             work / f"timing_{mode}_{corner}_{side}.log",
-                                                             SESSION_SECONDS)
+    with concurrent.futures.ThreadPoolExecutor(max_workers=4) as pool:
+        for grade in grades:
+            for side in SIDES:
+                for mode in MODES:
+                    view = grade.view(mode)
+                    for corner in CORNERS:
+                        session = dict(environment, TOP_SIDE=side, TOP_VIEW=view, TOP_CORNER=corner,
+                                       TOP_TIMING_SDC=str(sdc_files[(grade.key, mode, side)]))
+                        command = ["sta", "-no_init", "-no_splash", "-exit", str(HERE / "timing.tcl")]
+                        jobs[(grade.key, mode, corner, side)] = pool.submit(
+                            run, command, session, work / f"timing_{view}_{corner}_{side}.log", SESSION_SECONDS)
         results = {}
         for key, job in jobs.items():
             status, text, seconds = job.result()
-            note(f"timing session {' '.join(key)} finished in {seconds:.0f} s")
+            note(f"timing session {GRADES[key[0]].view(key[1])} {' '.join(key[2:])} finished in {seconds:.0f} s")
             results[key] = (status, text)
     return results
 
 
-def check_timing(results, windows, work):
-    print("test top: timing of both functional modes, with the block's model and flat", flush=True)
+def check_timing(results, budgets, work, grades):
     figures = {}
-    for mode in MODES:
-        master = "clk_pll" if mode == "acquisition" else "clk_ref"
-        for corner in CORNERS:
-            paths = {}
-            entry = figures.setdefault(f"{mode} {corner}", {})
-            for side in SIDES:
-                status, text = results[(mode, corner, side)]
-                complaints = [line for line in text.splitlines() if re.match(r"\s*(Warning|Error)", line)
-                              and not any(benign in line for benign in BENIGN)]
-                setup = re.search(r"^timing: worst setup (\S+)", text, re.MULTILINE)
-                hold = re.search(r"^timing: worst hold (\S+)", text, re.MULTILINE)
-                done = status == 0 and "timing: done" in text and setup and hold
-                slacks = (float(setup.group(1)), float(hold.group(1))) if setup and hold else (None, None)
-                entry[f"{side}_setup_ns"], entry[f"{side}_hold_ns"] = slacks
-                item(f"{side} timing, {mode} at {corner}",
-                     bool(done) and not complaints and slacks[0] >= 0 and slacks[1] >= 0,
-                     f"exit {status}, " + (f"setup {slacks[0]:+.3f} ns, hold {slacks[1]:+.3f} ns" if done else
-                                           "no slack reported") + (f", {complaints[0].strip()}" if complaints else ""))
-                paths[side] = read_paths(text)
-                if side == "model":
-                    arrivals = dict(((kind, name, edge), float(value)) for kind, name, edge, value in
-                                    re.findall(r"^arrival: (pin) (\S+) (rise) (\S+)$", text, re.MULTILINE))
-                    ranges = {clock: (float(low), float(high)) for clock, low, high in
-                              re.findall(r"^arrival: registers (\S+) (\S+) (\S+)$", text, re.MULTILINE)}
-                    entry["pin_arrival_ns"] = {name: value for (_, name, _), value in arrivals.items()}
-                    entry["register_arrival_ns"] = ranges
+    for grade in grades:
+        print(f"test top: timing of both functional modes at the {grade.name} (clk_pll {grade.pll_period:g} ns), "
+              "with the block's model and flat", flush=True)
+        windows = budgets[grade.key][0]
+        pessimistic_limit = grade.pessimistic_ns
+        for mode in MODES:
+            view = grade.view(mode)
+            master = "clk_pll" if mode == "acquisition" else "clk_ref"
+            for corner in CORNERS:
+                paths = {}
+                entry = figures.setdefault(f"{grade.key} {mode} {corner}", {})
+                for side in SIDES:
+                    status, text = results[(grade.key, mode, corner, side)]
+                    complaints = [line for line in text.splitlines() if re.match(r"\s*(Warning|Error)", line)
+                                  and not any(benign in line for benign in BENIGN)]
+                    setup = re.search(r"^timing: worst setup (\S+)", text, re.MULTILINE)
+                    hold = re.search(r"^timing: worst hold (\S+)", text, re.MULTILINE)
+                    done = status == 0 and "timing: done" in text and setup and hold
+                    slacks = (float(setup.group(1)), float(hold.group(1))) if setup and hold else (None, None)
+                    entry[f"{side}_setup_ns"], entry[f"{side}_hold_ns"] = slacks
+                    item(f"{side} timing, {view} at {corner}",
+                         bool(done) and not complaints and slacks[0] >= 0 and slacks[1] >= 0,
+                         f"exit {status}, " + (f"setup {slacks[0]:+.3f} ns, hold {slacks[1]:+.3f} ns" if done else
+                                               "no slack reported") + (f", {complaints[0].strip()}" if complaints else ""))
+                    paths[side] = read_paths(text)
 
-            # Compare the model with the flat block at each block pin, but for the bounded ports
-            for side in SIDES:
-                paths[side] = {key: value for key, value in paths[side].items() if key[0] not in BOUND_PORTS}
-            rows, missing, apart = compare_paths(paths["flat"], paths["model"], master)
-            with open(work / f"compare_{mode}_{corner}.txt", "w") as out:
-                out.write("difference_ns port check flat_slack_ns\n")
-                for difference, port, check, slack in sorted(rows, key=lambda row: -abs(row[0])):
-                    out.write(f"{difference:+.4f} {port} {check} {slack:.4f}\n")
-            optimistic = max(rows, default=(0.0, "", "", 0.0))
-            pessimistic = min(rows, default=(0.0, "", "", 0.0))
-            entry["port_checks"] = len(rows)
-            entry["model_minus_flat_ns"] = (pessimistic[0], optimistic[0])
-            entry["largest_port_difference"] = max((pessimistic, optimistic), key=lambda row: abs(row[0]))[:3]
-            item(f"port checks of {mode} at {corner} on both sides", bool(rows) and not missing,
-                 f"{len(rows)} compared, {', '.join(BOUND_PORTS)} left out as bounded by the top"
-                 + (f", {len(apart)} more across clocks {apart[:4]}" if apart else "")
-                 + (f", {len(missing)} on one side only {missing[:3]}" if missing else ""))
-            item(f"model against flat at the block's pins, {mode} at {corner}, within +{OPTIMISTIC_NS * 1000:.0f}/-"
-                 f"{PESSIMISTIC_NS * 1000:.0f} ps", bool(rows) and optimistic[0] <= OPTIMISTIC_NS
-                 and pessimistic[0] >= -PESSIMISTIC_NS,
-                 f"model slack minus flat slack from {pessimistic[0] * 1000:+.1f} ps ({pessimistic[1]} {pessimistic[2]}) "
-                 f"to {optimistic[0] * 1000:+.1f} ps ({optimistic[1]} {optimistic[2]})")
+                    # Keep the worst paths through the block's pins apart from the block's own paths
+                    pin_slacks = {delay: [slack for (_, kind), found in paths[side].items() if kind == delay
+                                          for slack, _, _ in found] for delay in ("max", "min")}
+                    entry[f"{side}_pins_setup_ns"] = min(pin_slacks["max"], default=None)
+                    entry[f"{side}_pins_hold_ns"] = min(pin_slacks["min"], default=None)
+                    if side == "model":
+                        arrivals = dict(((kind, name, edge), float(value)) for kind, name, edge, value in
+                                        re.findall(r"^arrival: (pin) (\S+) (rise) (\S+)$", text, re.MULTILINE))
+                        ranges = {clock: (float(low), float(high)) for clock, low, high in
+                                  re.findall(r"^arrival: registers (\S+) (\S+) (\S+)$", text, re.MULTILINE)}
+                        entry["pin_arrival_ns"] = {name: value for (_, name, _), value in arrivals.items()}
+                        entry["register_arrival_ns"] = ranges
+                if None not in (entry["flat_pins_setup_ns"], entry["flat_pins_hold_ns"]):
+                    note(f"{view} at {corner}: worst flat paths through the block's pins, setup "
+                         f"{entry['flat_pins_setup_ns']:+.3f} ns and hold {entry['flat_pins_hold_ns']:+.3f} ns")
 
-            # Hold the clk_cfg edge to the clk_pll edge at the block's pins
-            if mode == "acquisition":
-                arrival = entry.get("pin_arrival_ns", {})
-                skew = arrival["clk_cfg"] - arrival["clk_pll"] if {"clk_cfg", "clk_pll"} <= set(arrival) else None
-                entry["pin_skew_ns"] = skew
-                window = windows.get(corner) if windows else None
-                item(f"clk_cfg against clk_pll at the block's pins at {corner}",
-                     skew is not None and window is not None and window[0] <= skew <= window[1],
-                     (f"{skew:+.3f} ns" if skew is not None else "no arrival reported")
-                     + (f" in a budget of {window[0]:+.3f} to {window[1]:+.3f} ns" if window else ", no budget"))
+                # Compare the model with the flat block at each block pin, but for the bounded ports
+                for side in SIDES:
+                    paths[side] = {key: value for key, value in paths[side].items() if key[0] not in BOUND_PORTS}
+                rows, missing, apart = compare_paths(paths["flat"], paths["model"], master)
+                with open(work / f"compare_{view}_{corner}.txt", "w") as out:
+                    out.write("difference_ns port check flat_slack_ns\n")
+                    for difference, port, check, slack in sorted(rows, key=lambda row: -abs(row[0])):
+                        out.write(f"{difference:+.4f} {port} {check} {slack:.4f}\n")
+                optimistic = max(rows, default=(0.0, "", "", 0.0))
+                pessimistic = min(rows, default=(0.0, "", "", 0.0))
+                entry["port_checks"] = len(rows)
+                entry["model_minus_flat_ns"] = (pessimistic[0], optimistic[0])
+                entry["largest_port_difference"] = max((pessimistic, optimistic), key=lambda row: abs(row[0]))[:3]
+                item(f"port checks of {view} at {corner} on both sides", bool(rows) and not missing,
+                     f"{len(rows)} compared, {', '.join(BOUND_PORTS)} left out as bounded by the top"
+                     + (f", {len(apart)} more across clocks {apart[:4]}" if apart else "")
+                     + (f", {len(missing)} on one side only {missing[:3]}" if missing else ""))
+                item(f"model against flat at the block's pins, {view} at {corner}, within +{OPTIMISTIC_NS * 1000:.0f}/-"
+                     f"{pessimistic_limit * 1000:g} ps", bool(rows) and optimistic[0] <= OPTIMISTIC_NS
+                     and pessimistic[0] >= -pessimistic_limit,
+                     f"model slack minus flat slack from {pessimistic[0] * 1000:+.1f} ps ({pessimistic[1]} {pessimistic[2]}) "
+                     f"to {optimistic[0] * 1000:+.1f} ps ({optimistic[1]} {optimistic[2]})")
+
+                # Hold the clk_cfg edge to the clk_pll edge at the block's pins
+                if mode == "acquisition":
+                    arrival = entry.get("pin_arrival_ns", {})
+                    skew = arrival["clk_cfg"] - arrival["clk_pll"] if {"clk_cfg", "clk_pll"} <= set(arrival) else None
+                    entry["pin_skew_ns"] = skew
+                    window = windows.get(corner) if windows else None
+                    item(f"clk_cfg against clk_pll at the block's pins, {grade.name} at {corner}",
+                         skew is not None and window is not None and window[0] <= skew <= window[1],
+                         (f"{skew:+.3f} ns" if skew is not None else "no arrival reported")
+                         + (f" in a budget of {window[0]:+.3f} to {window[1]:+.3f} ns" if window else ", no budget"))
     return figures
 
 
 def write_summary(work, figures, layout_figures):
     summary = {"layout": layout_figures, "timing": figures, "failed": failures}
     (work / "summary.json").write_text(json.dumps(summary, indent=2) + "\n")
-    lines = ["mode        corner        model setup/hold (ns)  flat setup/hold (ns)  model-flat (ps)  pin skew (ns)"]
+    lines = ["grade mode        corner        model setup/hold (ns)  flat setup/hold (ns)  flat at the pins (ns)  "
+             "model-flat (ps)  pin skew (ns)"]
     for key, entry in figures.items():
-        mode, corner = key.split()
+        grade, mode, corner = key.split()
         low, high = entry.get("model_minus_flat_ns", (0.0, 0.0))
         skew = entry.get("pin_skew_ns")
 
         def pair(side):
             setup, hold = entry.get(f"{side}_setup_ns"), entry.get(f"{side}_hold_ns")
             return f"{setup:+.3f} / {hold:+.3f}" if setup is not None and hold is not None else "missing"
-        lines.append(f"{mode:11} {corner:13} {pair('model'):22} {pair('flat'):21} "
+        lines.append(f"{grade:5} {mode:11} {corner:13} {pair('model'):22} {pair('flat'):21} {pair('flat_pins'):21} "
                      f"{low * 1000:+6.1f} to {high * 1000:+5.1f}  {f'{skew:+.3f}' if skew is not None else '-':>8}")
     for key, entry in figures.items():
         if "register_arrival_ns" in entry:
@@ -379,54 +410,75 @@ def main():
     parser.add_argument("--budget", default="build/handoff_budget/budget.json", help="pin skew and bounds file")
     parser.add_argument("--pll", default=str(HERE.parents[1] / "cases" / "pll_standin"), help="PLL stand-in views")
     parser.add_argument("--layout-command", default="", help="the layout tool's command (default: LAYOUT of tools.mk)")
+    parser.add_argument("--grades", nargs="+", default=list(GRADES), help="speed grades to time (75, fast)")
     args = parser.parse_args()
     handoff = Path(args.handoff).resolve()
     work = Path(args.work).resolve()
     (work / "reports").mkdir(parents=True, exist_ok=True)
     layout = shlex.split(args.layout_command) if args.layout_command else layout_from_tools()
+    grades = chosen(args.grades)
     started = time.time()
 
     # Inputs
     print("test top: inputs", flush=True)
-    needed = ["panpipe_acq.lef", "panpipe_acq.v"] + [f"panpipe_acq_{mode}.sdc" for mode in MODES] \
+    views = [grade.view(mode) for grade in grades for mode in MODES]
+    needed = ["panpipe_acq.lef", "panpipe_acq.v", "panpipe_acq_acquisition.sdc"] \
+        + [f"panpipe_acq_{view}.sdc" for view in views] \
         + [f"panpipe_acq_{corner}.spef" for corner in CORNERS] \
-        + [f"panpipe_acq_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS]
+        + [f"panpipe_acq_{view}_{corner}.lib" for view in views for corner in CORNERS]
+    needed = list(dict.fromkeys(needed))
     missing = [name for name in needed if not (handoff / name).is_file()]
     item("hand-off files", not missing, f"{len(needed) - len(missing)} of {len(needed)} in {handoff}"
          + (f", missing {missing[:4]}" if missing else ""))
-    budget, reason = read_budget(Path(args.budget).resolve())
-    item("pin skew budget and port bounds", budget is not None,
-         reason or f"{args.budget}: " + ", ".join(f"{corner} {low:+.3f} to {high:+.3f} ns"
-                                                  for corner, (low, high) in budget[0].items()))
-    windows, bounds = budget if budget else ({}, {})
-    if missing or not layout:
+    budgets, reason = read_budget(Path(args.budget).resolve(), grades)
+    item("pin skew budget and port bounds of each grade", budgets is not None,
+         reason or f"{args.budget}: " + "; ".join(
+             f"{GRADES[key].name} " + ", ".join(f"{corner} {low:+.3f} to {high:+.3f} ns"
+                                                for corner, (low, high) in windows.items())
+             for key, (windows, _) in budgets.items()))
+    if missing or budgets is None or not layout:
         item("layout tool command", bool(layout), " ".join(layout))
         return finish(started)
     abstract = handoff / "panpipe_acq.lef"
     check_keepout(abstract, Path(args.pll) / "pll_standin.lef")
+
+    # Lay the top out once, at the grade of the shortest clk_pll period, with the clk_cfg edge aimed
+    # at the middle of the windows' overlap, so that the one layout is timed at every grade
+    layout_grade = min(grades, key=lambda grade: grade.pll_period)
+    targets = layout_targets(budgets)
+    for corner, (target, low, high) in targets.items():
+        item(f"windows of every grade overlap at {corner}", low <= high,
+             f"{low:+.3f} to {high:+.3f} ns, layout target {target:+.3f} ns")
+    if any(low > high for _, low, high in targets.values()):
+        return finish(started)
 
     # Netlist and constraints
     netlist = work / "top.v"
     registers = write_netlist(abstract, handoff / "panpipe_acq_acquisition.sdc", netlist)
     note(f"wrote {netlist.name} with {registers} port registers")
     sdc_files = {}
-    for mode in MODES:
-        lines = (handoff / f"panpipe_acq_{mode}.sdc").read_text().splitlines()
-        for side in SIDES + (("layout",) if mode == "acquisition" else ()):
-            sdc_files[(mode, side)] = work / f"top_{mode}_{side}.sdc"
-            sdc_files[(mode, side)].write_text(top_constraints(lines, mode, side, bounds))
+    for grade in grades:
+        bounds = budgets[grade.key][1]
+        for mode in MODES:
+            view = grade.view(mode)
+            lines = (handoff / f"panpipe_acq_{view}.sdc").read_text().splitlines()
+            layout_side = ("layout",) if grade == layout_grade and mode == "acquisition" else ()
+            for side in SIDES + layout_side:
+                sdc_files[(grade.key, mode, side)] = work / f"top_{view}_{side}.sdc"
+                sdc_files[(grade.key, mode, side)].write_text(top_constraints(lines, mode, side, bounds))
+    layout_sdc = sdc_files[(layout_grade.key, "acquisition", "layout")]
 
     # Layout
-    print("test top: layout", flush=True)
+    print(f"test top: layout at the {layout_grade.name}", flush=True)
+    layout_view = layout_grade.view("acquisition")
     environment = {"TOP_HANDOFF": str(handoff), "TOP_PLL_VIEWS": args.pll, "TOP_NETLIST": str(netlist),
-                   "TOP_WORK": str(work), "FLOW_RESULTS": str(work),
-                   "TOP_SDC": str(sdc_files[("acquisition", "layout")])}
+                   "TOP_WORK": str(work), "FLOW_RESULTS": str(work), "TOP_SDC": str(layout_sdc),
+                   "TOP_LAYOUT_VIEW": layout_view}
     for corner, scene in zip(CORNERS, ("SS", "FF")):
-        if windows:
-            environment[f"TOP_PIN_SKEW_TARGET_{scene}"] = f"{sum(windows[corner]) / 2:.4f}"
-    inputs = [netlist, abstract, Path(args.pll) / "pll_standin.lef", Path(args.pll) / "pll_standin.lib",
-              handoff / "panpipe_acq_acquisition_ss_100C_1v60.lib", handoff / "panpipe_acq_acquisition_ff_n40C_1v95.lib"]
-    if not run_layout(layout, environment, work, inputs, sdc_files[("acquisition", "layout")]):
+        environment[f"TOP_PIN_SKEW_TARGET_{scene}"] = f"{targets[corner][0]:.4f}"
+    inputs = [netlist, abstract, Path(args.pll) / "pll_standin.lef", Path(args.pll) / "pll_standin.lib"] \
+        + [handoff / f"panpipe_acq_{layout_view}_{corner}.lib" for corner in CORNERS]
+    if not run_layout(layout, environment, work, inputs, layout_sdc):
         return finish(started)
     layout_figures = check_layout(work, abstract)
 
@@ -446,9 +498,9 @@ def main():
         except (OSError, ValueError) as error:
             item(f"port net couplings of the block at {corner}", False, str(error))
             return finish(started)
-    print("test top: timing sessions, two at a time", flush=True)
-    results = timing_sessions(work, environment, sdc_files)
-    figures = check_timing(results, windows, work)
+    print("test top: timing sessions of every grade, four at a time", flush=True)
+    results = timing_sessions(work, environment, sdc_files, grades)
+    figures = check_timing(results, budgets, work, grades)
     write_summary(work, figures, layout_figures)
     return finish(started)
 

@@ -40,7 +40,7 @@ def top_constraints(sdc_lines, mode, side, bounds):
     periods = clock_periods(sdc_lines)
     if "clk_pll" not in periods:
         periods["clk_pll"] = periods["clk_cfg"] / 2
-    lines = [f"# Test top, {mode} mode, {side} side", ""]
+    lines = [f"# Test top, {mode} mode with clk_pll at {periods['clk_pll']:g} ns, {side} side", ""]
 
     # Clocks
     lines += [

@@ -1,7 +1,7 @@
 # Test top floorplan, macros and power grid
 
 source tests/handoff/top/settings.tcl
-read_top_views acquisition ss_100C_1v60
+read_top_views $layout_view ss_100C_1v60
 read_verilog $top_netlist
 link_design $top_design
 set block [ord::get_db_block]

@@ -1,7 +1,7 @@
 # Test top placement
 
 source tests/handoff/top/settings.tcl
-read_top_views acquisition
+read_top_views $layout_view
 read_db $work/floorplan.odb
 read_sdc $::env(TOP_SDC)
 source $platform_rc

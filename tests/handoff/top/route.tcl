@@ -1,7 +1,7 @@
 # Test top routing
 
 source tests/handoff/top/settings.tcl
-read_top_views acquisition
+read_top_views $layout_view
 read_db $work/cts.odb
 read_sdc $::env(TOP_SDC)
 source $platform_rc

@@ -7,6 +7,9 @@ set pll_views $::env(TOP_PLL_VIEWS)
 set top_netlist $::env(TOP_NETLIST)
 set work $::env(TOP_WORK)
 
+# The grade's acquisition view that the top is laid out with, the one of the shortest clk_pll period
+set layout_view [setting TOP_LAYOUT_VIEW acquisition]
+
 # Ring of rows around the block, with room for the divider and clock buffers north of it
 set edge_sites 22
 set edge_rows 4

@@ -1,7 +1,7 @@
 # Routed test top timing, one mode and corner
 
 set side $::env(TOP_SIDE)
-set mode $::env(TOP_MODE)
+set view $::env(TOP_VIEW)
 set corner $::env(TOP_CORNER)
 set handoff $::env(TOP_HANDOFF)
 set pll_views $::env(TOP_PLL_VIEWS)
@@ -15,7 +15,7 @@ if {$side eq "flat"} {
     read_liberty $pdk/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
     read_verilog $handoff/panpipe_acq.v
 } else {
-    read_liberty $handoff/panpipe_acq_${mode}_$corner.lib
+    read_liberty $handoff/panpipe_acq_${view}_$corner.lib
 }
 read_verilog $work/route.v
 link_design panpipe_acq_top
@@ -26,7 +26,7 @@ if {$side eq "flat"} {
     read_spef -path u_block $work/block_$corner.spef
 }
 read_sdc $::env(TOP_TIMING_SDC)
-puts "timing: $side $mode at $corner"
+puts "timing: $side $view at $corner"
 
 # Report the worst paths
 puts [format "timing: worst setup %.4f" [worst_slack -max]]
