@@ -15,8 +15,10 @@ read_lef -tech $platform_dir/lef/sky130_fd_sc_hd.tlef
 read_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 read_lef $kit_dir/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
-# Bar probe and power-domain cells
-set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*}
+# Bar probe and power-domain cells, and and2_0, which the layout bars too
+# Beside o21ai_0 and decap cells and2_0 breaks the npc.2 spacing rule; at high effort synthesis
+# chose 137 of them, and the layout's DRC found 18 such pairs.
+set_dont_use {sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__and2_0}
 set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO} -per_port
 set_thread_count 4
 
