@@ -203,7 +203,7 @@ FAST_SIGNOFF := build/signoff/$(TOP)_fast
 .PHONY: signoff signoff-base signoff-standby signoff-fast signoff-run standby-signoff-run fast-signoff-run
 signoff: $(SYNTH_NETLIST) $(FINAL_LAYOUT) $(KIT_VIEWS)
 	$(MAKE) -k -j2 signoff-base signoff-standby signoff-fast && runs=0 || runs=1; \
-	$(MAKE) -k handoff-check test-top unit gating acquisition-power || runs=1; exit $$runs
+	$(MAKE) -k handoff-check test-top unit gating acquisition-power mode3-power || runs=1; exit $$runs
 
 signoff-base:
 	$(MAKE) -k -j1 signoff-run owncheck
@@ -212,7 +212,7 @@ signoff-standby:
 	$(MAKE) -k -j1 standby-signoff-run standby-power
 
 signoff-fast:
-	$(MAKE) -k -j1 fast-signoff-run
+	$(MAKE) -k -j1 fast-signoff-run fast-power
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -235,8 +235,22 @@ standby-power: $(KIT_VIEWS)
 	python3 tests/records/standby_power.py --signoff $(STANDBY_SIGNOFF) --run "$(RECORD_RUN)" \
 	    --work build/standby_power --out build/standby_power/standby_power.rst
 
-# Acquisition power by unit and by class from the block's run, with the same tables, each against run 17
+# Acquisition power by unit and by class from the block's run, with the same tables, each against run 19
 .PHONY: acquisition-power
 acquisition-power: $(KIT_VIEWS)
 	python3 tests/records/standby_power.py --configuration acquisition --signoff $(SIGNOFF_OUT) --run "$(RECORD_RUN)" \
 	    --work build/acquisition_power --out build/acquisition_power/acquisition_power.rst
+
+# The faster grade's acquisition power by unit and by class, each against run 19 at 75 MHz
+.PHONY: fast-power
+fast-power: $(KIT_VIEWS)
+	python3 tests/records/standby_power.py --configuration fast --signoff $(FAST_SIGNOFF) --run "$(RECORD_RUN)" \
+	    --work build/fast_power --out build/fast_power/fast_power.rst
+
+# Acquisition power of the bench's mode 3 case on the final netlist at both grades, beside the workload's
+.PHONY: mode3-power
+mode3-power:
+	python3 tests/records/mode3_power.py --configuration acquisition --signoff $(SIGNOFF_OUT) --run "$(RECORD_RUN)" \
+	    --work build/mode3_power/acquisition --out build/mode3_power/acquisition.rst
+	python3 tests/records/mode3_power.py --configuration fast --signoff $(FAST_SIGNOFF) --run "$(RECORD_RUN)" \
+	    --work build/mode3_power/fast --out build/mode3_power/fast.rst

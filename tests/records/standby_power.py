@@ -19,14 +19,17 @@ SRAM = "sky130_sram_2kbyte_1rw1r_32x512_8"
 TYPICAL = "tt_025C_1v80"
 OTHER_CORNERS = ("ss_100C_1v60", "ff_n40C_1v95")
 CORNERS = (TYPICAL,) + OTHER_CORNERS
-BASELINE = HERE / "run17_power.tsv"
+BASELINE = HERE / "run19_power.tsv"
 
-# What each configuration's run must have measured: its bench test and the figures that bound its window
+# What each configuration's run must have measured: its bench test, its clk_pll period and the figures
+# that bound its window, and the configuration whose baseline lines it is compared with
 CONFIGURATIONS = {
-    "standby": {"title": "Standby", "name": "panpipe_acq_standby", "workload": "standby",
-                "from": "standby_from_ns", "to": "standby_to_ns"},
-    "acquisition": {"title": "Acquisition", "name": "panpipe_acq", "workload": "workload",
-                    "from": None, "to": "acquisition_to_ns"},
+    "standby": {"title": "Standby", "name": "panpipe_acq_standby", "workload": "standby", "period_ns": 13.333,
+                "from": "standby_from_ns", "to": "standby_to_ns", "baseline": "standby"},
+    "acquisition": {"title": "Acquisition", "name": "panpipe_acq", "workload": "workload", "period_ns": 13.333,
+                    "from": None, "to": "acquisition_to_ns", "baseline": "acquisition"},
+    "fast": {"title": "Faster grade acquisition", "name": "panpipe_acq_fast", "workload": "workload",
+             "period_ns": 10.254, "from": None, "to": "acquisition_to_ns", "baseline": "acquisition"},
 }
 
 # The requirements' SRAM figure, 5 mW at 75 MHz
@@ -197,6 +200,13 @@ def read_workload(folder):
     """The bench arguments of the activity run and the window figures that it printed."""
     command = shlex.split(need(folder / "activity" / "run.log.cmd").read_text())
     tests = [word[len("+test="):] for word in command if word.startswith("+test=")]
+    periods = [word[len("+period_ns="):] for word in command if word.startswith("+period_ns=")]
+    if len(periods) != 1:
+        raise Unreadable(f"the activity run's command gives {len(periods)} clk_pll periods (+period_ns), not one")
+    try:
+        period = float(periods[0])
+    except ValueError:
+        raise Unreadable(f"unreadable clk_pll period '+period_ns={periods[0]}' in the activity run's command") from None
     window = {}
     for word in command:
         match = re.match(r"\+so_(from|to)_ns=(\S+)$", word)
@@ -210,7 +220,7 @@ def read_workload(folder):
         match = re.search(r"FIGURE (\S+) (\S+)", line)
         if match:
             figures[match.group(1)] = match.group(2)
-    return tests, window, figures
+    return tests, period, window, figures
 
 
 def check_window(setting, window, figures):
@@ -245,7 +255,8 @@ def read_report(folder):
             value = value.get("value")
         if isinstance(value, (int, float)) and (name.endswith("power_mw") or name.startswith(("ir_drop", "workload"))):
             figures[name] = value
-    return {"verdict": report.get("verdict"), "figures": figures, "inputs": report.get("inputs", {})}
+    return {"name": report.get("name"), "verdict": report.get("verdict"), "figures": figures,
+            "inputs": report.get("inputs", {})}
 
 
 def project_root(folder):
@@ -651,7 +662,9 @@ def write_baseline(path, configuration, tables, notes):
     order = list(CONFIGURATIONS)
     notes_by = sorted(kept_notes + own_notes, key=lambda line: order.index(line.split()[1]))
     lines_by = sorted(kept_lines + own_lines, key=lambda line: order.index(line.split("\t")[0]))
-    text = ["# Power figures of a baseline layout, by table and row of tests/records/standby_power.py",
+    labels = sorted({line.split(": ", 1)[1] for line in notes_by if re.match(r"^# \w+ label: ", line)})
+    text = [f"# Power figures of the layout of {' and '.join(labels)}, by table and row of "
+            "tests/records/standby_power.py",
             "# Written by tests/records/standby_power.py --write-baseline; each configuration's lines name the "
             "command, the sign-off run and the layout",
             *notes_by, "\t".join(BASELINE_HEADER), *lines_by]
@@ -664,6 +677,8 @@ def held_to_baseline(configuration, tables, figures):
     """Each row's baseline figures; every row must be on both sides."""
     matched = {}
     for table, rows in tables.items():
+        if not figures.get((configuration, table)):
+            raise Unreadable(f"the baseline has no {configuration} lines of the table '{table}'")
         baseline = figures.get((configuration, table), {})
         keys = {row["key"] for row in rows}
         for row in rows:
@@ -693,10 +708,13 @@ def measure(folder, setting, args):
     corner = read_power_corner(folder / "power" / "power.tcl")
     if corner != TYPICAL:
         raise Unreadable(f"the run's power is at {corner}, not {TYPICAL}")
-    tests, window, figures = read_workload(folder)
+    tests, period, window, figures = read_workload(folder)
     if tests != [setting["workload"]]:
         raise Unreadable(f"the run's activity comes from the bench test {' '.join(tests) or 'none'}, "
                          f"not {setting['workload']}")
+    if abs(period - setting["period_ns"]) > 1e-6:
+        raise Unreadable(f"the run's bench ran clk_pll at {period} ns, not at the {setting['period_ns']} ns "
+                         f"of {setting['name']}")
     start, end = check_window(setting, window, figures)
     progress(f"activity from the bench test {setting['workload']}, {start:.0f} to {end:.0f} ns")
     report = read_report(folder)
@@ -763,7 +781,7 @@ def measure(folder, setting, args):
                          f"the run's report gives {report['figures']['power_mw']:.4f} mW")
     return {"config": config, "macro_mw": macro_mw, "allowance": allowance, "instances": instances,
             "activity": activity, "netlist": netlist, "liberty": liberty, "units": units, "classes": classes,
-            "leakage": leakage, "srams": srams, "report": report, "window": (start, end),
+            "leakage": leakage, "srams": srams, "report": report, "window": (start, end), "period": period,
             "spare_cells": spare_cells, "spare_branch": spare_branch}
 
 
@@ -1011,7 +1029,31 @@ def render(run, tables, matched, setting, of_run, label):
                             ["Part", "Power (mW)", f"{before} (mW)", "Difference (mW)", "Activity in the window"],
                             table, [32, 9, 9, 10, 40]), ""]
     text += [notes(run, setting, label), ""]
+    if setting["period_ns"] != CONFIGURATIONS[setting["baseline"]]["period_ns"]:
+        text += [grade_basis(run, figures_of, matched, setting, label), ""]
     return "\n".join(text)
+
+
+def grade_basis(run, figures_of, matched, setting, label):
+    """The SRAM basis of a grade compared with another grade's baseline, and what scales with clk_pll."""
+    base_period = CONFIGURATIONS[setting["baseline"]]["period_ns"]
+    ratio = base_period / setting["period_ns"]
+    scaled = CLOCK_CLASSES + ["registers", "logic"]
+    now = sum(figures_of["class"][key]["power_mw"] for key in scaled)
+    before = sum(matched["class"][key]["power_mw"] for key in scaled)
+    srams = figures_of["sram"]["all"]
+    srams_before = matched["sram"]["all"]
+    return (
+        f"At this grade ``clk_pll`` runs at {1e3 / setting['period_ns']:.3f} MHz, {ratio:.3f} times its rate in "
+        f"{label}, while ``clk_ref``, ``clk_dem`` and the demodulator's data rate stay as they are. The clock "
+        f"network, registers and logic draw {now:.3f} mW against {before:.3f} mW ({now / before:.3f} times). "
+        f"The SRAMs' figure is the sum of two parts. The first is their Liberty power for the accesses in the "
+        f"window, {srams['liberty_mw']:.3f} mW for the seven against {srams_before['liberty_mw']:.3f} mW, with "
+        f"{srams['accesses_mps']:.4f} M accesses/s against {srams_before['accesses_mps']:.4f} and "
+        f"{srams['edges_mps']:.4f} M edges/s at ``clk0`` against {srams_before['edges_mps']:.4f}. It stays "
+        "because the demodulator paces the accesses at either grade and each SRAM's gate passes an edge only on "
+        f"an access. The second is the limits' fixed {run['macro_mw']:.3f} mW for each SRAM, "
+        f"{run['allowance'] * 1e3:.3f} mW for the seven, which sign-off adds whatever the access rate.")
 
 
 def notes(run, setting, label):
@@ -1080,7 +1122,7 @@ def layout_of(folder, report):
     result = subprocess.run(["git", "-C", str(root), "rev-parse", "HEAD"], capture_output=True, text=True)
     if result.returncode != 0:
         raise Unreadable(f"no commit of the project in {root}: {result.stderr.strip()}")
-    return f"{defs[0][0]} SHA-256 {defs[0][1]}, commit {result.stdout.strip()}"
+    return f"{defs[0][0]} SHA-256 {defs[0][1]}, project checkout at commit {result.stdout.strip()}"
 
 
 def main():
@@ -1112,11 +1154,15 @@ def main():
     of_run = f", {args.run}" if args.run else ""
     try:
         if args.write_baseline and not args.run:
-            raise Unreadable("--write-baseline needs --run to name the baseline's layout, such as 'run 17'")
+            raise Unreadable("--write-baseline needs --run to name the baseline's layout, such as 'run 19'")
+        compared = setting["baseline"]
+        if args.write_baseline and compared != configuration:
+            raise Unreadable(f"the {configuration} configuration is compared with the baseline's {compared} lines, "
+                             "so it writes no baseline of its own")
         if not args.write_baseline:
             stored, stored_notes = read_baseline(baseline)
-            if "label" not in stored_notes.get(configuration, {}):
-                raise Unreadable(f"{baseline} has no {configuration} label line")
+            if "label" not in stored_notes.get(compared, {}):
+                raise Unreadable(f"{baseline} has no {compared} label line")
         run = measure(folder, setting, args)
         tables = build_tables(run, configuration)
 
@@ -1129,11 +1175,14 @@ def main():
                             "signoff": f"{folder.resolve()}, configuration {run['config']}",
                             "layout": layout_of(folder, run["report"])})
             stored, stored_notes = read_baseline(baseline)
-        own = stored_notes.get(configuration, {})
+        own = stored_notes.get(compared, {})
         label = own["label"]
-        run["baseline_from"] = f"the sign-off run of {label}'s layout ({own.get('layout', 'layout not named')})"
-        matched = held_to_baseline(configuration, tables, stored)
-        progress(f"every row matched in the baseline's {configuration} figures of {label}")
+        run["baseline_from"] = (f"the {CONFIGURATIONS[compared]['name']} sign-off run of {label}'s layout "
+                                f"({own.get('layout', 'layout not named')})")
+        if compared != configuration:
+            label = f"{label} at {1e3 / CONFIGURATIONS[compared]['period_ns']:.0f} MHz"
+        matched = held_to_baseline(compared, tables, stored)
+        progress(f"every row matched in the baseline's {compared} figures of {label}")
         output = render(run, tables, matched, setting, of_run, label)
     except (Unreadable, OSError, ValueError, KeyError) as error:
         progress(f"FAIL: {error}")
