@@ -204,3 +204,21 @@ Each row is one layout or synthesis run that decided something; its record is th
      - as run 19
      - as run 19
      - as run 19
+   * - 22 faster grade trials: synthesis effort, clock tree, reset trunk, spare cells
+     - working tree between d6075ca and 4eb0582
+     - placement, and one routed trial
+     - +0.04 placed at 10.254 ns (ideal clocks); +0.042 routed before repair
+     - 
+     - 
+     - 
+     - 
+     - 35,805 cells at synthesis (high effort) against 36,773 (medium)
+   * - 23 release 1.5: the faster grade on the one layout
+     - a7f9733
+     - GDS, repair, sign-off with all three configurations (SIGNOFF PASS), own checks at both periods, hand-off of both grades, budgets, routed test top, gating check, power breakdowns
+     - +0.448 at 10.254 ns; +3.437 at 13.333 ns
+     - 0
+     - +0.111 at ff; +0.100 in shift, +0.118 in monitor
+     - no edge short of tracks (13 tracks over the adjusted capacity on 12 edges); test top none
+     - 0; test top 0 (router)
+     - 47.8%, 35,730 cells at synthesis, 520 spare cells
