@@ -86,6 +86,8 @@ For the chip's power budget, take the figures below. Acquisition is the bench's 
 
 The budget column scales the dynamic part with the square of the supply, since only the typical corner's power was computed, and adds the leakage at ss, the hot corner. The SRAMs have a typical view only, so their 0.124 mW of leakage is the same at every corner. Each SRAM's clock is gated, so it draws power only on the edges on which it is selected. In acquisition at 75 MHz the SRAMs draw 37.5 mW, of which 35.0 mW is the specification's fixed 5 mW for each SRAM that the sign-off limits add, and the clock network 17.3 mW. At the faster grade the registers, the logic and the clock network draw 1.28 times their 75 MHz power, as ``clk_pll``'s rate rises by 1.30 times, while the SRAMs' Liberty power stays at 2.45 mW, because the demodulator paces their accesses at either grade and each SRAM's gate passes an edge only on an access. The limits add 6.5 mW for each SRAM at the faster grade, 45.5 mW for the seven, so the SRAMs' share is 48.0 mW of the 133.1 mW. In standby the SRAMs draw 0.27 mW of the 6.48 mW, and the clock tree, the spare branch and the clock gates 2.46 mW. Release 1.4 gave 104.2 mW and 6.19 mW (run 19). The run record of run 23 breaks every figure down by unit and by class.
 
+The workload is mode 1, in which the bin store's P1 to P3 are never selected. In mode 3 (the bench's ``acquire_m3g3`` case on the final netlist, run 23) acquisition draws 103.9 mW at 75 MHz and 132.7 mW at the faster grade, against the workload's 104.4 and 133.1 mW, since all four bin store SRAMs then share the accesses that P0 takes alone in mode 1 and the search units draw slightly less. The case is 2 ms of acquisition without a TMCC frame, so its figure leaves out TMCC frame sync and decoding at mode 3's carrier count, register traffic beyond its 516 writes and 174 reads, and glitches, and its SRAM figure is the typical Liberty with the same fixed allowance for each SRAM.
+
 Clocks at the pins
 ------------------
 
