@@ -355,11 +355,11 @@ The remedies below come from the timing report of release 1.4's layout at the fa
 
 The acknowledge's input delay of 7.0 ns counts from ``clk_dem``'s mean arrival at the registers, 2.96 ns at ss, so one ``clk_pll`` period from ``clk_dem``'s edge leaves 0.30 ns for the port buffer, the wire and the synchronizer's setup at 10.254 ns, which no placement meets. The acknowledge is a level that the demodulator holds until the request falls, so its delay only lengthens the handshake, and its bound keeps the path inside the block, from the pin to the synchronizer, within one ``clk_pll`` period less ``clk_dem``'s latency, as the FIFOs' paths from their ``clk_dem`` registers are.
 
-The majority-logic step stays one cycle, since each decision feeds the next shift's checks. It missed by 0.192 ns on release 1.4's layout and is met by the synthesis remedy alone, so its logic is not restructured. No RTL change is needed for the faster grade, so the loop-carried adds keep their one-cycle loops, the CORDIC its 14 iterations and the moving sums their registered step. The TMCC fields still reach the outputs within 290 core cycles at either grade (208 in the faster grade's workload on the RTL), and the block still takes one bin per core cycle and one sample every second.
+The majority-logic step stays one cycle, since each decision feeds the next shift's checks. It missed by 0.192 ns on release 1.4's layout and is met by the synthesis remedy alone (+1.275 ns at ss in the failing-endpoint session of run 23), so its logic is not restructured. No RTL change is needed for the faster grade, so the loop-carried adds keep their one-cycle loops, the CORDIC its 14 iterations and the moving sums their registered step. The TMCC fields still reach the outputs within 290 core cycles at either grade (208 in the faster grade's workload on the RTL), and the block still takes one bin per core cycle and one sample every second.
 
 Two changes of the layout serve both grades. The tree builder is run without looking at the data paths, since at the faster period it stopped on an error on the ``clk_core`` and ``clk_ref`` trees while it timed them. Timing repair follows the tree. ``core_rst_n`` runs from its south pin to the clock switch on a planned trunk of six buffers on the line between them, at most 250 um apart, with each reset load on the nearest, in place of the twelve mixed buffers that repair left in release 1.4 (3.61 ns at ss to the switch's reset muxes).
 
-In acquisition at the faster grade the registers, the logic and the clock tree draw about 1.3 times their 75 MHz power, while the SRAMs' accesses are paced by the demodulator at both grades, so their Liberty power stays near 2.3 mW and the limits' allowance is 6.5 mW for each. That gives about 135 mW. The chip's figure for the grade comes from the measured run.
+In acquisition at the faster grade the registers, the logic and the clock tree draw about 1.3 times their 75 MHz power, while the SRAMs' accesses are paced by the demodulator at both grades, so their Liberty power stays near 2.3 mW and the limits' allowance is 6.5 mW for each. That gives about 135 mW. The chip's figure for the grade comes from the measured run, 133.1 mW in run 23, in which those classes drew 1.28 times their 75 MHz power.
 
 Floorplan
 ---------
