@@ -222,3 +222,12 @@ Each row is one layout or synthesis run that decided something; its record is th
      - no edge short of tracks (13 tracks over the adjusted capacity on 12 edges); test top none
      - 0; test top 0 (router)
      - 47.8%, 35,730 cells at synthesis, 520 spare cells
+   * - 24 release 1.5 bars, all three configurations
+     - 7aaf6cf (a7f9733 with run 23's recorded figures)
+     - make signoff from a clean checkout with the release bars (SIGNOFF PASS in all three), own checks, hand-off, budgets, test top, power breakdowns and mode 3 power
+     - +0.448 at 10.254 ns; +3.437 at 13.333 ns
+     - 0
+     - +0.111 at ff; +0.100 in shift, +0.118 in monitor
+     - as run 23
+     - 0
+     - as run 23
