@@ -106,9 +106,13 @@ module switch_controller (
           end
         end
 
+        // Release the demodulator only once it has acknowledged the request
+        // in hand, so that after a core reset an acknowledge still on its
+        // way for the reset's request cannot be taken for a later one.
         PLL_SETTLE: begin
-          count <= count + 5'd1;
-          if (count == SETTLE_CYCLES - 5'd1) begin
+          if (count != SETTLE_CYCLES - 5'd1) begin
+            count <= count + 5'd1;
+          end else if (slow_ack_seen) begin
             step <= ON_PLL;
             switch_state <= REPORT_PLL;
             search_clock_open <= 1'b1;
@@ -116,8 +120,11 @@ module switch_controller (
           end
         end
 
+        // Raise the request again only once the acknowledge of the last one
+        // has fallen, so that WAIT_ACK takes an acknowledge raised for this
+        // request and never one left over from the last.
         ON_PLL: begin
-          if (!request_seen) begin
+          if (!request_seen && !slow_ack_seen) begin
             step <= WAIT_ACK;
             switch_state <= REPORT_TO_REF;
             dem_slow_request <= 1'b1;
