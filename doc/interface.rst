@@ -78,9 +78,9 @@ Demodulator inputs (``clk_dem``)
    * - ``dem_slow_ack``
      - in
      - 1
-     - The demodulator has slowed to the standby rate (below). Raised after ``dem_slow_request`` rises and held until it falls.
+     - The demodulator has slowed to the standby rate (below). Raised after ``dem_slow_request`` rises, held until the request falls, and then lowered.
 
-There is no back-pressure. In acquisition the demodulator may present a bin in every ``clk_dem`` cycle and a sample in every second one. While ``dem_slow_ack`` is high it presents at most one sample and one bin in any eight ``clk_dem`` cycles. A word that arrives at a full FIFO is dropped, counted, and sets a sticky flag.
+There is no back-pressure. In acquisition the demodulator may present a bin in every ``clk_dem`` cycle and a sample in every second one. While ``dem_slow_ack`` is high it presents at most one sample and one bin in any eight ``clk_dem`` cycles. After a core reset the core runs on ``clk_ref`` at once, so words presented at the acquisition rate before ``dem_slow_ack`` rises overflow the FIFOs. A word that arrives at a full FIFO is dropped, counted, and sets a sticky flag.
 
 Demodulator outputs (``clk_core``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -121,7 +121,7 @@ Every output is driven by a register on ``clk_core``. Each group is held stable 
    * - ``dem_estimate_update``
      - 1
      - estimate
-     - Toggles one cycle after the estimate group changes.
+     - Toggles one cycle after each write of the estimate group, even when the write leaves every field as it was (the winner's next period, for example). The group is written for each update of the guard search and each finished frequency search, at most once in eight cycles, and updates closer together share one write.
    * - ``dem_tmcc_info``
      - 102
      - TMCC
@@ -137,7 +137,7 @@ Every output is driven by a register on ``clk_core``. Each group is held stable 
    * - ``dem_tmcc_update``
      - 1
      - TMCC
-     - Toggles one cycle after the TMCC group changes.
+     - Toggles one cycle after each decoded frame is written to the TMCC group, even when the frame carries the same information as the last.
    * - ``dem_lock``
      - 1
      -
@@ -145,11 +145,11 @@ Every output is driven by a register on ``clk_core``. Each group is held stable 
    * - ``dem_alarm``
      - 1
      -
-     - Emergency-alarm flag (B26) of the last frame decoded without error.
+     - Emergency-alarm flag (B26) of the last frame decoded without error. It changes only on an edge on which the TMCC group changes.
    * - ``dem_slow_request``
      - 1
      -
-     - The demodulator must present samples and bins at the standby rate. High from reset, from a request to switch to ``clk_ref``, and throughout monitor operation, until the core has run on ``clk_pll`` again for 18 cycles (the specification's section Clocks and modes gives the edge).
+     - Asks the demodulator for the standby rate. High from reset and throughout monitor operation. It rises for a switch to ``clk_ref`` only once the synchronized ``dem_slow_ack`` reads 0, and falls at the end of a switch to ``clk_pll`` only once it reads 1 (the specification's section Clocks and modes gives the edges).
 
 Register port (``clk_cfg``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -231,12 +231,12 @@ Every register is 32 bits wide. Bits not listed read 0 and ignore writes. Byte l
      - ``CONTROL``
      - RW
      - 0
-     - [0] ``guard_enable``: run the guard search. [1] ``tmcc_enable``: run the TMCC decoder. [3:2] ``fft_mode``: FFT size of the bin stream, coded as ``dem_mode`` (3 acts as 2).
+     - [0] ``guard_enable``: run the guard search. [1] ``tmcc_enable``: run the TMCC decoder. [3:2] ``fft_mode``: FFT size of the bin stream, coded as ``dem_mode`` (3 acts as 2). When it is written inside a symbol, that symbol is stored with the N in force at its last bin, and the next symbol is compared with it only if the N in force at the next symbol's bin 0 is the same.
    * - 0x008
      - ``SEARCH``
      - RW
      - 0x000004C0
-     - [7:0] ``first_offset``: lowest candidate offset in bins, two's complement. [11:8] ``passes``: number of passes (0 acts as 1). [16] ``start``: writing 1 starts a frequency search; reads 0.
+     - [7:0] ``first_offset``: lowest candidate offset in bins, two's complement. [11:8] ``passes``: number of passes (0 acts as 1). [16] ``start``: writing 1 starts a frequency search; reads 0. The reset value is the same at every ``CANDIDATES`` and covers plus or minus 64 bins only at 40 and 48.
    * - 0x00C
      - ``STATUS``
      - RO
@@ -331,7 +331,7 @@ Every register is 32 bits wide. Bits not listed read 0 and ignore writes. Byte l
      - ``WRITES_ACCEPTED``
      - RO
      - 0
-     - Register writes answered OKAY.
+     - Host writes performed by the register file, a write whose answer ``axi_aresetn`` dropped included, and ``CLOCK_SELECT`` writes answered OKAY, of which at most 15 are counted while ``CLOCK_STATUS.on_pll`` is 0.
    * - 0x080
      - ``CORE_CYCLES``
      - RO
@@ -341,7 +341,7 @@ Every register is 32 bits wide. Bits not listed read 0 and ignore writes. Byte l
 Responses
 ~~~~~~~~~
 
-An access is answered SLVERR, with read data 0 and no effect, in each of these cases:
+An access is judged on the ``clk_cfg`` edge on which the port serves it, which can come some cycles after its handshake (the register port page gives the order of service). It is answered SLVERR, with read data 0 and no effect, in each of these cases:
 
 - the address is not in the table, or a write goes to a read-only register;
 - any register but ``CLOCK_SELECT`` and ``CLOCK_STATUS``, while ``core_rst_n`` holds the core in reset or ``CLOCK_STATUS.on_pll`` is 0;
@@ -367,6 +367,10 @@ Requests that meet
      - The value is stored. The switch in progress completes, and a second switch follows if the stored value differs from the clock then running.
    * - Any access while ``core_rst_n`` is low, or while ``clk_core`` is not on ``clk_pll``
      - See Responses. The handshake always completes, at the ``clk_cfg`` rate.
+   * - A ``CLOCK_SELECT`` = 0 write is served while a read waits, for example behind the count that an earlier ``CLOCK_SELECT`` write passes to the register file
+     - The read is served after the write, which has set ``CLOCK_STATUS.on_pll`` to 0, so it answers SLVERR with read data 0 unless it reads ``CLOCK_SELECT`` or ``CLOCK_STATUS``. AXI4-Lite orders nothing between the read and write channels.
+   * - A ``CLOCK_SELECT`` or ``CLOCK_STATUS`` access accepted before ``core_rst_n`` falls and served after it, behind another access or a count
+     - SLVERR, no effect.
    * - ``axi_aresetn`` low
      - Outstanding responses are dropped, and no address is accepted. Registers, the class table and the core clock are unchanged.
    * - A sample or bin that arrives at a full FIFO

@@ -19,7 +19,7 @@ Bin k is stored in P(k / 2048) (``u_previous0`` to ``u_previous3``) at word addr
 
 The four bins of a word form a group. A read of the group's word is requested with the first bin of a group, which is a bin whose group differs from that of the bin before it, or whose position in the group is not higher. A write of the group's new word is requested with the bin in position 3, with the byte mask of the lanes that arrived in the group. Both requests come from the same pipeline stage, at most one bin a cycle, so a group takes one read and one write on its macro, and the read of a word always comes before its write. A bin that is both the first of its group and in position 3 (positions 0 to 2 lost) makes only the read, and its group is not written.
 
-Bins with an index of N or more are dropped and give no product. A symbol is stored in full when its bins 0 to N-1 all arrived in order. ``product_ready`` is 1 for a product when the previous symbol was stored in full with the same N and every bin of this symbol up to this one arrived in order from bin 0. The SRAMs are never cleared, so the values of a product with ``product_ready`` = 0 are meaningless.
+Bins with an index of N or more are dropped and give no product. A symbol is stored in full when its bins 0 to N-1 all arrived in order. N follows ``fft_mode`` bin by bin, so when ``fft_mode`` is written inside a symbol, the symbol is stored with the N in force at its last bin, and that N is compared with the one in force at the next symbol's bin 0. ``product_ready`` is 1 for a product when the previous symbol was stored in full with the same N and every bin of this symbol up to this one arrived in order from bin 0. The SRAMs are never cleared, so the values of a product with ``product_ready`` = 0 are meaningless.
 
 Differential product
 --------------------

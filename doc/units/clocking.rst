@@ -79,7 +79,7 @@ You start a switch by writing 1 to ``CLOCK_SELECT.select``. The steps below foll
      - The ``clk_pll`` enable rises 2 to 3 ``clk_pll`` cycles later, and ``clk_core`` gives its first ``clk_pll`` pulse one cycle after that.
    * - 7
      - ``clk_core`` (on ``clk_pll``)
-     - The controller sees the legs change after 2 to 3 cycles, then counts 16 cycles. The search-unit gates then reopen, ``dem_slow_request`` falls and the controller reports ``clk_pll``.
+     - The controller sees the legs change after 2 to 3 cycles and counts 16 cycles. It then reopens the search-unit gates, lowers ``dem_slow_request`` and reports ``clk_pll``, all on the first edge on which the synchronized ``dem_slow_ack`` reads 1. In normal operation the acknowledge is already high, because the request has been high since the last switch to ``clk_ref``. Only after a core reset can the demodulator still be slowing down, and the switch then ends when the acknowledge arrives.
    * - 8
      - ``clk_cfg``
      - After 2 to 3 cycles the register port opens its gate. ``CLOCK_STATUS`` reads ``on_pll`` = 1 and ``busy`` = 0.
@@ -99,16 +99,16 @@ You start the switch back by writing 0 to ``CLOCK_SELECT.select``.
      - What happens
    * - 1
      - ``clk_cfg``
-     - The write is answered OKAY and closes the register port's gate at once. From the next access on, every register except ``CLOCK_SELECT`` and ``CLOCK_STATUS`` answers SLVERR.
+     - The write is answered OKAY and closes the register port's gate at once. From the next access that the port serves, every register except ``CLOCK_SELECT`` and ``CLOCK_STATUS`` answers SLVERR.
    * - 2
      - ``clk_cfg``
      - The register port waits until no access is in flight and the count of accepted ``CLOCK_SELECT`` writes has been passed to the register file, then drops its request.
    * - 3
      - ``clk_core``
-     - The controller sees the request fall after 2 to 3 cycles and raises ``dem_slow_request``.
+     - The controller sees the request fall after 2 to 3 cycles. It raises ``dem_slow_request`` and reports the switch to ``clk_ref`` on the first edge on which the synchronized ``dem_slow_ack`` reads 0, that is once the demodulator has lowered the acknowledge of the last request. Until then it stays on ``clk_pll`` with the search units running.
    * - 4
      - ``clk_core``
-     - The controller waits for ``dem_slow_ack``, synchronized in 2 to 3 cycles. Until then the search units run and the bins keep their full rate.
+     - The controller waits for ``dem_slow_ack`` to rise, synchronized in 2 to 3 cycles, so it never takes an acknowledge left over from the last request. Until then the search units run and the bins keep their full rate.
    * - 5
      - ``clk_core``
      - The controller closes both search-unit clock gates (the freeze), waits two cycles and sets its target to ``clk_ref``.
@@ -132,7 +132,7 @@ A write to ``CLOCK_SELECT`` while a switch is in progress is stored. The request
 Search-unit clock gates
 -----------------------
 
-The guard search and the frequency search run on gated copies of ``clk_core`` from ``u_guard_clock_gate`` and ``u_frequency_clock_gate`` (``clock_gate``, ``sky130_fd_sc_hd__sdlclkp_4``). Both gates are open during the core reset, so that the units clear, and both are closed from step 5 of a switch to ``clk_ref`` until 18 cycles after ``clk_pll`` runs again. When open, the guard gate also follows ``CONTROL.guard_enable`` and stays open three cycles after it falls, so that the guard search sees its clear. A strobe from a gated unit is taken only in the cycle after a gated edge, because it stays high while the gate is shut.
+The guard search and the frequency search run on gated copies of ``clk_core`` from ``u_guard_clock_gate`` and ``u_frequency_clock_gate`` (``clock_gate``, ``sky130_fd_sc_hd__sdlclkp_4``). Both gates are open during the core reset, so that the units clear, and both are closed from step 5 of a switch to ``clk_ref`` until step 7 of the switch back to ``clk_pll``. When open, the guard gate also follows ``CONTROL.guard_enable`` and stays open three cycles after it falls, so that the guard search sees its clear. A strobe from a gated unit is taken only in the cycle after a gated edge, because it stays high while the gate is shut.
 
 The sample FIFO is read on the ungated ``clk_core`` in every mode. One sample is taken and counted in every second cycle at most, and it reaches the guard search only in cycles in which that unit's clock runs, so samples are discarded while the unit is frozen. The top also remembers whether the guard search's last gated edge took a sample and holds back a sample at the next gated edge if it did, so that the unit sees an edge without a sample between two samples across a freeze too.
 
@@ -218,10 +218,10 @@ While ``core_rst_n`` is low, ``clk_core`` is stopped, so the outputs on ``clk_co
      - Words dropped
    * - ``core_rst_n``
      - Stops ``clk_core`` at once, after the current high phase, and restarts it from ``clk_ref``. Clears the core, the register file, the FIFO read sides, the select register and, through ``u_register_port.u_cfg_reset_sync``, the stored ``CLOCK_SELECT`` and the register port's request and gate. An access in flight to the register file is answered SLVERR. A held BVALID or RVALID stays until its handshake. ``CLOCK_SELECT`` and ``CLOCK_STATUS`` answer SLVERR until ``CLOCK_STATUS.ready``, which is the select register's release on ``clk_ref`` synchronized to ``clk_cfg``. The core comes up on ``clk_ref`` with ``dem_slow_request`` high and both valid bits 0.
-     - Every word in the FIFOs, and every word presented from the fall of ``core_rst_n`` until at most one core cycle and 3 ``clk_dem`` cycles after the core reset ends.
+     - Every word in the FIFOs, and every word presented from the fall of ``core_rst_n`` until at most one core cycle and 3 ``clk_dem`` cycles after the core reset ends. After that, the words presented at the acquisition rate before ``dem_slow_ack`` rises overflow the FIFOs and are dropped, counted and flagged.
    * - ``dem_rst_n``
      - Clears both FIFO write sides. Each write side holds a reset request until its read side has acknowledged it, so even a one-cycle pulse in monitor resets the read side too. The read side stays in reset one cycle longer than the request, so that the cleared write pointer has crossed.
-     - Every word in the FIFOs, and the words presented in the cycle in which ``dem_rst_n`` is low and in the following cycles, 15 cycles in all at most in acquisition and 26 in monitor.
+     - At most every word in the FIFOs, and the words presented while ``dem_rst_n`` is low and in at most the 14 cycles after it (25 in monitor).
    * - ``axi_aresetn``
      - Clears the AXI channel logic only. An access already forwarded to the register file completes there and its answer is dropped. No address is taken until it has completed. Registers, the class table and the core clock are unchanged.
      - none

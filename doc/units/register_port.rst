@@ -6,7 +6,7 @@ The register port joins the AXI4-Lite host on ``clk_cfg`` to the register file o
 AXI slave
 ---------
 
-The slave holds one write and one read. It takes a write address and its data in either order or together, and it takes no new write address until the write's answer has been handshaken, and likewise for reads. When a write and a read are both ready in one cycle, the write goes first, so a read of the register just written returns the new value. Every access is decoded on ``clk_cfg`` before anything crosses.
+The slave holds one write and one read. It takes a write address and its data in either order or together, and it takes no new write address until the write's answer has been handshaken, and likewise for reads. It serves one access at a time, in this order among those that wait: the count of ``CLOCK_SELECT`` writes (see Crossing), then a write, then a read, whatever the order of their handshakes. An access waits while another access or the count is in flight to the register file, and it is judged on the ``clk_cfg`` edge that serves it, so the gate and ``core_rst_n`` at that edge decide its answer. A read accepted with a write to the same register therefore returns the new value. Every access is decoded on ``clk_cfg`` before anything crosses.
 
 .. list-table::
    :header-rows: 1
@@ -15,22 +15,22 @@ The slave holds one write and one read. It takes a write address and its data in
      - Answered by
      - Outcome
    * - Address not in the table, or a write to a read-only register
-     - ``axi_slave``, at once
+     - ``axi_slave``, on the edge that serves it
      - SLVERR, read data 0
    * - ``CLOCK_SELECT``, ``CLOCK_STATUS`` while ``ready`` is 1
-     - ``axi_slave``, at once
+     - ``axi_slave``, on the edge that serves it
      - OKAY
    * - ``CLOCK_SELECT``, ``CLOCK_STATUS`` while ``ready`` is 0
-     - ``axi_slave``, at once
+     - ``axi_slave``, on the edge that serves it
      - SLVERR, no effect
    * - Any other register while the gate is open
      - ``register_file``, through the crossing
      - OKAY; a write-only register reads 0
    * - Any other register while the gate is closed
-     - ``axi_slave``, at once
+     - ``axi_slave``, on the edge that serves it
      - SLVERR, no effect
 
-The gate is open when the stored ``CLOCK_SELECT.select`` is 1, the request to the controller is raised and the controller reports ``clk_pll`` after its last 16 settling cycles. ``CLOCK_STATUS.on_pll`` shows the gate. It reads 0 during the core reset, on ``clk_ref`` and during every switch, so all those accesses answer SLVERR and complete at the ``clk_cfg`` rate.
+The gate is open when the stored ``CLOCK_SELECT.select`` is 1, the request to the controller is raised and the controller reports ``clk_pll``, which it does after 16 settling cycles and once it sees ``dem_slow_ack`` high. ``CLOCK_STATUS.on_pll`` shows the gate. It reads 0 during the core reset, on ``clk_ref`` and during every switch, so all those accesses answer SLVERR and complete at the ``clk_cfg`` rate.
 
 ``axi_aresetn`` clears only the channel state: the held address and data, BVALID and RVALID. AWREADY, WREADY and ARREADY are low from the first ``clk_cfg`` edge of the reset until the first edge after it, so no address or data is taken in reset. ``core_rst_n`` reaches the slave through ``u_cfg_reset_sync`` and clears the stored select, the request and the crossing state. An access that is in flight to the register file at that moment is answered SLVERR, and a BVALID or RVALID already raised stays until its handshake.
 
@@ -54,7 +54,7 @@ In acquisition ``clk_cfg`` is ``clk_pll`` divided by two with aligned rising edg
 
 The slave sets the request fields and flips ``request_toggle`` in one cycle, and holds the fields until ``response_toggle`` equals ``request_toggle``. The register file captures the fields and the toggle in every cycle and performs the access in the cycle after the captured toggle changes, then answers by copying the toggle. A request held for two ``clk_core`` cycles is therefore taken once. The register file performs accesses only while the controller reports ``clk_pll``, and the slave forwards them only while its gate is open, so the crossing carries no change while ``clk_core`` runs from ``clk_ref``. The only exception is a core reset, which clears the slave's request fields while the register file ignores them.
 
-``CLOCK_SELECT`` writes are answered on ``clk_cfg``. The slave counts those answered OKAY and passes the count to the register file as an internal write to the ``CLOCK_SELECT`` address while the gate is open, before it drops a request for ``clk_ref``. Up to 15 writes are counted while the gate is closed.
+``CLOCK_SELECT`` writes are answered on ``clk_cfg``. The slave counts those answered OKAY, up to 15, and passes the count to the register file as an internal write to the ``CLOCK_SELECT`` address whenever its request is raised and the controller reports ``clk_pll``. A write that closes the gate is therefore counted before the request for ``clk_ref`` drops.
 
 Switch controller
 -----------------
@@ -101,7 +101,7 @@ Every counter is 32 bits wide, counts on the ungated ``clk_core`` in every mode,
    * - ``SAMPLES_DROPPED``, ``BINS_DROPPED``
      - the words dropped at a full FIFO, as passed from the write side (0 to 15 a cycle)
    * - ``WRITES_ACCEPTED``
-     - 1 for each write performed by the register file, plus the count of ``CLOCK_SELECT`` writes answered OKAY
+     - 1 for each host write performed by the register file, a write whose answer ``axi_aresetn`` dropped included, plus the count of ``CLOCK_SELECT`` writes answered OKAY, of which at most 15 are counted while the gate is closed
    * - ``CORE_CYCLES``
      - 1
 

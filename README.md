@@ -19,7 +19,7 @@ Release 1.5 signs off the same RTL on one layout at two speed grades. The faster
 - Release 1.4's layout missed the faster grade by 1.726 ns at 734 endpoints, nearly all of them adds in the search units (run 21). Synthesis to the faster period at high effort met it, with 188 cells fewer, so no RTL change was made (run 22, design review U2). Synthesis also bars `and2_0`, as the layout already did.
 - The clock trees are built without timing the data paths, and `core_rst_n` runs from its pin to the clock switch on a planned trunk of six buffers. The spare step adds a cluster for any register that legalization leaves out of reach.
 - The hand-off holds each grade's constraints and timing models from the same layout, and its check, budgets and test top cover both grades. The power breakdowns cover the faster grade and the bench's mode 3 case.
-- The unit testbenches run in CI and in `make signoff`, and `register_port_tb` expects the `SEARCH` reset value that the parameters give. The gating check's tie-high probe was run on H0 and on a FIFO word with recorded activity, and failed the check on each.
+- The unit testbenches run in CI and in `make signoff`, and `register_port_tb`, run at 40 candidates, expects the `SEARCH` reset value 0x000004C0, which the RTL gives at every `CANDIDATES`. The gating check's tie-high probe was run on H0 and on a FIFO word with recorded activity, and failed the check on each.
 
 ## Targets and results
 
