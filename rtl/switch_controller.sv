@@ -39,6 +39,10 @@ module switch_controller (
   localparam logic [4:0] SETTLE_CYCLES = 5'd16;
   localparam logic [4:0] FREEZE_CYCLES = 5'd2;
 
+  // At least 1.30 us at the faster grade's clk_pll, more than the 64 clk_dem
+  // cycles in which the demodulator must lower a stale acknowledge
+  localparam logic [6:0] RESET_HOLD_CYCLES = 7'd127;
+
   step_t      step;
   logic [4:0] count;
   logic       target_pll;
@@ -49,6 +53,7 @@ module switch_controller (
   logic       pll_seen;
   logic       ref_seen;
   logic       target_seen;
+  logic [6:0] reset_hold;
 
   // Synchronize the inputs
   synchronizer u_request_sync (
@@ -79,6 +84,17 @@ module switch_controller (
 
   assign pll_seen = legs_seen[1];
   assign ref_seen = legs_seen[0];
+
+  // Time the hold after a core reset. A reset can catch the demodulator
+  // after dem_slow_request fell but before it lowered its acknowledge, and
+  // the acknowledge read then is not that of the reset's request.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_hold <= 7'd0;
+    end else if (reset_hold != RESET_HOLD_CYCLES) begin
+      reset_hold <= reset_hold + 7'd1;
+    end
+  end
 
   // Step through a switch
   always_ff @(posedge clk) begin
@@ -112,7 +128,7 @@ module switch_controller (
         PLL_SETTLE: begin
           if (count != SETTLE_CYCLES - 5'd1) begin
             count <= count + 5'd1;
-          end else if (slow_ack_seen) begin
+          end else if (slow_ack_seen && reset_hold == RESET_HOLD_CYCLES) begin
             step <= ON_PLL;
             switch_state <= REPORT_PLL;
             search_clock_open <= 1'b1;
