@@ -25,7 +25,7 @@ Host sequence
 Demodulator side
 ----------------
 
-The demodulator has no back-pressure. Keep to one bin in each ``clk_dem`` cycle and one sample in every second one in acquisition, and to one of each in any eight ``clk_dem`` cycles while ``dem_slow_ack`` is high. Raise ``dem_slow_ack`` once the standby rate is in force after ``dem_slow_request`` rises, hold it until the request falls, and then lower it. The block lowers the request only while it sees the acknowledge high, and raises it again only after it has seen the acknowledge low, so a switch to ``clk_ref`` waits on ``clk_pll`` until you have lowered the last acknowledge. Take an output group when the synchronized update toggle changes and the group's valid bit is 1.
+The demodulator has no back-pressure. Keep to one bin in each ``clk_dem`` cycle and one sample in every second one in acquisition, and to one of each in any eight ``clk_dem`` cycles while ``dem_slow_ack`` is high. Raise ``dem_slow_ack`` once the standby rate is in force after ``dem_slow_request`` rises, hold it until the request falls, and then lower it within 64 ``clk_dem`` cycles of the edge on which your synchronizer shows the fall. The block lowers the request only while it sees the acknowledge high, and never within 127 core cycles of a core reset, because a reset can come after the request fell and before you lowered the acknowledge. It raises the request again only after it has seen the acknowledge low, so a switch to ``clk_ref`` waits on ``clk_pll`` until you have lowered the last acknowledge. Take an output group when the synchronized update toggle changes and the group's valid bit is 1.
 
 Placement and pins
 ------------------

@@ -78,7 +78,7 @@ Demodulator inputs (``clk_dem``)
    * - ``dem_slow_ack``
      - in
      - 1
-     - The demodulator has slowed to the standby rate (below). Raised after ``dem_slow_request`` rises, held until the request falls, and then lowered.
+     - The demodulator has slowed to the standby rate (below). Raised after ``dem_slow_request`` rises, held until the request falls, and then lowered within 64 ``clk_dem`` cycles of the edge on which the demodulator's synchronizer shows the fall.
 
 There is no back-pressure. In acquisition the demodulator may present a bin in every ``clk_dem`` cycle and a sample in every second one. While ``dem_slow_ack`` is high it presents at most one sample and one bin in any eight ``clk_dem`` cycles. After a core reset the core runs on ``clk_ref`` at once, so words presented at the acquisition rate before ``dem_slow_ack`` rises overflow the FIFOs. A word that arrives at a full FIFO is dropped, counted, and sets a sticky flag.
 
@@ -149,7 +149,7 @@ Every output is driven by a register on ``clk_core``. Each group is held stable 
    * - ``dem_slow_request``
      - 1
      -
-     - Asks the demodulator for the standby rate. High from reset and throughout monitor operation. It rises for a switch to ``clk_ref`` only once the synchronized ``dem_slow_ack`` reads 0, and falls at the end of a switch to ``clk_pll`` only once it reads 1 (the specification's section Clocks and modes gives the edges).
+     - Asks the demodulator for the standby rate. High from reset and throughout monitor operation. It rises for a switch to ``clk_ref`` only once the synchronized ``dem_slow_ack`` reads 0, and falls at the end of a switch to ``clk_pll`` only once it reads 1 and at least 127 core cycles after a core reset (the specification's section Clocks and modes gives the edges).
 
 Register port (``clk_cfg``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -70,7 +70,7 @@ The clock gates of the two search units take their enable from a register of the
      - edge n + 2, where n is the first edge after ``dem_slow_request`` rose that samples ``dem_slow_ack`` high. The request rises only on an edge on which the synchronized acknowledge reads 0. The target turns to ``clk_ref`` on edge n + 4.
      - every edge up to and including the one on which the enable falls
    * - to ``clk_pll``
-     - edge m + 18 if the synchronized acknowledge reads 1 there, otherwise the first later edge on which it does, where m is the first edge from the ``clk_pll`` leg. Edge m is the first to sample the leg states as ``clk_pll`` on and ``clk_ref`` off, because the ``clk_pll`` leg's state rises at the falling edge before it. ``dem_slow_request`` falls on the same edge as the enable rises.
+     - edge m + 18 if the synchronized acknowledge reads 1 there and 127 edges have passed since the core reset, otherwise the first later edge on which both hold, where m is the first edge from the ``clk_pll`` leg. Edge m is the first to sample the leg states as ``clk_pll`` on and ``clk_ref`` off, because the ``clk_pll`` leg's state rises at the falling edge before it. ``dem_slow_request`` falls on the same edge as the enable rises.
      - every edge after the one on which the enable rises
 
 Outside the core reset the enable stays low while ``clk_core`` runs from ``clk_ref``, so the search units get no edge between these two. Each SRAM's ``clk0`` and each stored word of the two FIFOs has a clock gate of its own as well, enabled by its access, and the section Clock gating and power gives them.

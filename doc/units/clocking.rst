@@ -79,7 +79,7 @@ You start a switch by writing 1 to ``CLOCK_SELECT.select``. The steps below foll
      - The ``clk_pll`` enable rises 2 to 3 ``clk_pll`` cycles later, and ``clk_core`` gives its first ``clk_pll`` pulse one cycle after that.
    * - 7
      - ``clk_core`` (on ``clk_pll``)
-     - The controller sees the legs change after 2 to 3 cycles and counts 16 cycles. It then reopens the search-unit gates, lowers ``dem_slow_request`` and reports ``clk_pll``, all on the first edge on which the synchronized ``dem_slow_ack`` reads 1. In normal operation the acknowledge is already high, because the request has been high since the last switch to ``clk_ref``. Only after a core reset can the demodulator still be slowing down, and the switch then ends when the acknowledge arrives.
+     - The controller sees the legs change after 2 to 3 cycles and counts 16 cycles. It then reopens the search-unit gates, lowers ``dem_slow_request`` and reports ``clk_pll``, all on the first edge on which the synchronized ``dem_slow_ack`` reads 1 and at least 127 cycles have passed since the core reset. In normal operation both hold already, because the request has been high since the last switch to ``clk_ref``. Only after a core reset can the demodulator still be slowing down, and the switch then ends when the acknowledge arrives. The 127 cycles, 1.30 us at the faster grade's ``clk_pll`` and 5.3 us on ``clk_ref``, cover the 64 ``clk_dem`` cycles (0.98 us) in which the demodulator lowers an acknowledge after the request falls. A reset that comes after the request fell and before the acknowledge fell leaves that old acknowledge high, and without the hold the controller could take it for the reset's request.
    * - 8
      - ``clk_cfg``
      - After 2 to 3 cycles the register port opens its gate. ``CLOCK_STATUS`` reads ``on_pll`` = 1 and ``busy`` = 0.

@@ -30,7 +30,7 @@ The slave holds one write and one read. It takes a write address and its data in
      - ``axi_slave``, on the edge that serves it
      - SLVERR, no effect
 
-The gate is open when the stored ``CLOCK_SELECT.select`` is 1, the request to the controller is raised and the controller reports ``clk_pll``, which it does after 16 settling cycles and once it sees ``dem_slow_ack`` high. ``CLOCK_STATUS.on_pll`` shows the gate. It reads 0 during the core reset, on ``clk_ref`` and during every switch, so all those accesses answer SLVERR and complete at the ``clk_cfg`` rate.
+The gate is open when the stored ``CLOCK_SELECT.select`` is 1, the request to the controller is raised and the controller reports ``clk_pll``, which it does after 16 settling cycles, once it sees ``dem_slow_ack`` high and at least 127 cycles after a core reset. ``CLOCK_STATUS.on_pll`` shows the gate. It reads 0 during the core reset, on ``clk_ref`` and during every switch, so all those accesses answer SLVERR and complete at the ``clk_cfg`` rate.
 
 ``axi_aresetn`` clears only the channel state: the held address and data, BVALID and RVALID. AWREADY, WREADY and ARREADY are low from the first ``clk_cfg`` edge of the reset until the first edge after it, so no address or data is taken in reset. ``core_rst_n`` reaches the slave through ``u_cfg_reset_sync`` and clears the stored select, the request and the crossing state. An access that is in flight to the register file at that moment is answered SLVERR, and a BVALID or RVALID already raised stays until its handshake.
 
