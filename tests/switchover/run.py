@@ -86,6 +86,8 @@ def main():
     parser.add_argument("--verilator", action="store_true", help="run in Verilator instead of the simulator")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--rounds", type=int, default=22)
+    parser.add_argument("--quick-rounds", type=int, default=6,
+                        help="rounds that switch back to clk_ref at once after the switch to clk_pll (default 6)")
     parser.add_argument("--period-ns", type=period, default=DEFAULT_PERIOD_NS,
                         help="clk_pll period in ns, clk_cfg at twice it (default 13.333, the 75 MHz grade; "
                              "10.254 for the faster grade)")
@@ -112,7 +114,8 @@ def main():
         print("switchover: missing " + ", ".join(missing))
         print("0 passed, 1 failed")
         return 1
-    plusargs = [f"+seed={args.seed}", f"+rounds={args.rounds}", f"+period_ns={args.period_ns:g}"]
+    plusargs = [f"+seed={args.seed}", f"+rounds={args.rounds}", f"+quick_rounds={args.quick_rounds}",
+                f"+period_ns={args.period_ns:g}"]
     print(f"switchover {name}: clk_pll {args.period_ns:g} ns, clk_cfg {2 * args.period_ns:g} ns", flush=True)
 
     # Build and run

@@ -210,6 +210,72 @@ module switchover_tb;
     end
   end
 
+  // Drive the model's acknowledge in the quick rounds from a register on clk_dem. Once it has
+  // begun to follow a change of the request it completes it, so it lowers the acknowledge even
+  // when the request has risen again meanwhile, as a demodulator that saw the fall late does.
+  // The model's own acknowledge stays high in that case and would hide a stale acknowledge.
+  bit      ack_driven;
+  int      ack_fall_min;
+  int      ack_fall_max;
+  int      ack_rise_min;
+  int      ack_rise_max;
+  logic    ack_request_meta;
+  logic    ack_request_sync;
+  int      ack_countdown;
+  logic    ack_target;
+  realtime request_fell;
+  realtime request_rose;
+  realtime ack_fell;
+
+  initial begin
+    ack_driven = 0;
+    ack_fall_min = 20;
+    ack_fall_max = 20;
+    ack_rise_min = 58;
+    ack_rise_max = 58;
+    ack_request_meta = 0;
+    ack_request_sync = 0;
+    ack_countdown = 0;
+    ack_target = 0;
+    request_fell = 0.0;
+    request_rose = 0.0;
+    ack_fell = 0.0;
+  end
+
+  always @(posedge clk_dem) begin
+    int delay;
+    ack_request_meta <= (dem_slow_request === 1'b1);
+    ack_request_sync <= ack_request_meta;
+    if (ack_driven) begin
+      if (ack_countdown > 1) begin
+        ack_countdown <= ack_countdown - 1;
+      end else if (ack_countdown == 1) begin
+        ack_countdown <= 0;
+        u_demodulator.dem_slow_ack <= ack_target;
+      end else if (ack_request_sync != u_demodulator.dem_slow_ack) begin
+        delay = ack_request_sync ? $urandom_range(ack_rise_max, ack_rise_min) : $urandom_range(ack_fall_max, ack_fall_min);
+        ack_target <= ack_request_sync;
+        if (delay <= 1) begin
+          u_demodulator.dem_slow_ack <= ack_request_sync;
+        end else begin
+          ack_countdown <= delay - 1;
+        end
+      end
+    end
+  end
+
+  always @(negedge dem_slow_request) begin
+    request_fell = $realtime;
+  end
+
+  always @(posedge dem_slow_request) begin
+    request_rose = $realtime;
+  end
+
+  always @(negedge dem_slow_ack) begin
+    ack_fell = $realtime;
+  end
+
   // Probe the switch output, its ref leg enable and the guard search clock. These pins of kept
   // cells are the only names inside the design that the test uses.
   logic core_clock;
@@ -737,10 +803,34 @@ module switchover_tb;
     pll_mode = PLL_RUN;
   endtask
 
+  // Write CLOCK_SELECT = 0 while the switch to clk_pll runs, or at once after it, and wait for clk_ref
+  task automatic quick_switch_back(input bit during, input string where);
+    write_register(ADDR_CLOCK_SELECT, 32'h1, RESP_OKAY, where);
+    if (!during) begin
+      poll_clock(2'b01, {where, ", to clk_pll"});
+    end
+    write_register(ADDR_CLOCK_SELECT, 32'h0, RESP_OKAY, where);
+    poll_clock(2'b00, {where, ", back to clk_ref"});
+    switches_to_pll++;
+    switches_to_ref++;
+  endtask
+
+  // Wait until the acknowledge agrees with the request and no change is on its way
+  task automatic wait_ack_settled(input string where);
+    for (int cycle = 0; cycle < 2000 && !(ack_countdown == 0 && ack_request_sync == dem_slow_ack); cycle++) begin
+      wait_dem(1);
+    end
+    check(ack_countdown == 0 && ack_request_sync == dem_slow_ack,
+          $sformatf("%s: dem_slow_ack %b never settled to dem_slow_request", where, dem_slow_ack));
+  endtask
+
   // Test sequence
   initial begin
     int          seed;
     int          rounds;
+    int          quick_rounds;
+    bit          during;
+    string       when;
     int          acquisition_cycles;
     int          stretch_cycles;
     bit          stop_pll;
@@ -756,6 +846,9 @@ module switchover_tb;
     end
     if (!$value$plusargs("rounds=%d", rounds)) begin
       rounds = 22;
+    end
+    if (!$value$plusargs("quick_rounds=%d", quick_rounds)) begin
+      quick_rounds = 6;
     end
 
     // Split the clk_pll period as the top-level testbench does, high phase rounded to 1 ps. The
@@ -848,6 +941,44 @@ module switchover_tb;
       $display("%t %s done: %0d switches to clk_ref, %0d to clk_pll, %0d core cycles, %0d phases checked, %0d short",
                $realtime, where, switches_to_ref, switches_to_pll, core_rising_edges - core_edges_before,
                core_phases, short_phases);
+    end
+
+    // Switch back at once, with the acknowledge held long after each fall of the request and
+    // raised long after each rise, so that the last acknowledge is still high when the request
+    // rises again. In the first round it falls about 22 clk_dem cycles after the request and
+    // rises about 60 cycles after it.
+    if (quick_rounds > 0) begin
+      wait_ack_settled("quick rounds, start");
+      u_demodulator.ack_manual = 1;
+      ack_driven = 1;
+      switch_to_ref("quick rounds, start");
+      for (int round = 0; round < quick_rounds; round++) begin
+        where = $sformatf("quick round %0d", round);
+        if (round > 0) begin
+          ack_fall_min = 20;
+          ack_fall_max = 40;
+          ack_rise_min = 40;
+          ack_rise_max = 64;
+        end
+        during = (round % 2 == 0);
+        quick_switch_back(during, where);
+        monitor_stretch($urandom_range(48, 24), 0, {where, ", monitor"});
+        if (during) begin
+          when = "during";
+        end else begin
+          when = "right after";
+        end
+        $display("%t %s: CLOCK_SELECT = 0 written %s the switch to clk_pll, dem_slow_request low for %0.1f clk_dem cycles, dem_slow_ack fell %0.1f cycles after it fell",
+                 $realtime, where, when,
+                 (request_rose - request_fell) / (2.0 * DEM_HALF_NS), (ack_fell - request_fell) / (2.0 * DEM_HALF_NS));
+      end
+      switch_to_pll("quick rounds, end");
+      wait_ack_settled("quick rounds, end");
+      ack_driven = 0;
+      u_demodulator.ack_manual = 0;
+      intake_check("after the quick rounds");
+      $display("%t quick rounds done: %0d switches to clk_ref, %0d to clk_pll, %0d core cycles", $realtime,
+               switches_to_ref, switches_to_pll, core_rising_edges - core_edges_before);
     end
 
     // Final counts

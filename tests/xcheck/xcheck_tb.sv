@@ -209,6 +209,20 @@ module xcheck_tb;
     end
   end
 
+  // Answer dem_slow_request six to seven clk_dem cycles late from a register on clk_dem, as a
+  // demodulator does. An unknown request counts as low, so the acknowledge is never unknown.
+  logic [5:0] request_stages;
+
+  initial begin
+    request_stages = '0;
+    dem_slow_ack = 0;
+  end
+
+  always @(posedge clk_dem) begin
+    request_stages <= {request_stages[4:0], dem_slow_request === 1'b1};
+    dem_slow_ack <= request_stages[5];
+  end
+
   // Count clk_core edges and unknown values at the switch output
   longint core_edges;
   longint core_unknown;
@@ -347,7 +361,6 @@ module xcheck_tb;
     dem_bin_i = '0;
     dem_bin_q = '0;
     dem_bin_index = '0;
-    dem_slow_ack = 0;
     $display("%t xcheck: %s, clk_pll %0.3f ns (%0.3f high), clk_cfg %0.3f ns", $realtime, run_name, pll_period,
              pll_high, 2.0 * pll_period);
 
