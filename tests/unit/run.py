@@ -68,7 +68,7 @@ def plan(benches):
     for bench in benches:
         if bench == "sram_512x32_tb":
             runs.append(Run(bench, bench))
-        elif bench in ("clocking_tb", "input_fifo_tb"):
+        elif bench in ("clocking_tb", "input_fifo_tb", "switch_controller_tb"):
             for seed in range(1, 6):
                 runs.append(Run(bench, f"{bench}_seed{seed}", [f"+seed={seed}"]))
         elif bench == "register_port_tb":
