@@ -231,3 +231,28 @@ Faster speed grade
      - serious
      - The remedies come from the timing report of release 1.4's layout at the faster constraints. Synthesis to the faster period at high effort met the period at placement, so no RTL change was made and the registered-carry and CORDIC remedies of the specification stay unused.
      - Run 21 (failing endpoints by unit and class), run 22 (synthesis and placement trials) and sign-off ``slack`` of the faster configuration in run 23.
+
+Switch handshake
+----------------
+
+Two faults of release 1.5's switch controller were found after its sign-off, each with a failing case in simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - V1
+     - A switch back to ``clk_ref`` right after a switch to ``clk_pll`` raises ``dem_slow_request`` while the demodulator still holds the last request's acknowledge. The controller takes it, closes the search-unit gates and moves ``clk_core`` to ``clk_ref`` while the demodulator, which then lowers that acknowledge, presents at the full rate. Nine such round trips at 75 MHz dropped 88 bins and 9 samples.
+     - serious
+     - The controller raises ``dem_slow_request`` again only once the synchronized acknowledge reads 0, and lowers it at the end of a switch to ``clk_pll`` only once it reads 1, so each acknowledge it takes was raised for the request in hand.
+     - The switchover test's quick rounds (11 samples and 120 bins dropped with the old controller, none with the new) and ``switch_controller_tb``, on the RTL and on the final netlists of run 25.
+   * - V2
+     - A core reset that comes after ``dem_slow_request`` fell and before the demodulator lowered its acknowledge raises the request with that old acknowledge still high. A switch to ``clk_pll`` straight after the reset can take it as the reset request's acknowledge and lower the request, and the demodulator's late acknowledge of the reset's request is then taken at the next switch back.
+     - serious
+     - The interface bounds the acknowledge's fall to 64 ``clk_dem`` cycles after the demodulator sees the request fall, and the controller lowers the request no sooner than 127 core cycles (1.30 us at the faster grade) after a core reset.
+     - ``switch_controller_tb``, whose demodulator model keeps the bound, with resets swept across the old acknowledge's hold.
