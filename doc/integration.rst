@@ -15,7 +15,7 @@ Hold ``core_rst_n`` low for at least three ``clk_ref`` cycles. ``clk_pll`` may b
 Host sequence
 -------------
 
-1. After reset, wait for ``CLOCK_STATUS.ready``, write ``CLOCK_SELECT`` = 1 and wait for ``CLOCK_STATUS.on_pll``.
+1. After reset, wait for ``CLOCK_STATUS.ready``, write ``CLOCK_SELECT`` = 1 and wait for ``CLOCK_STATUS.on_pll``. It comes once the demodulator has acknowledged ``dem_slow_request``, and no sooner than 127 core cycles after the core reset (5.3 us on ``clk_ref``).
 2. Write ``CONTROL`` with ``fft_mode`` and ``guard_enable`` and wait for ``STATUS[0]``. Read the mode and guard from ``ESTIMATE``.
 3. Load the class table for the found mode: write ``CLASS_ADDR`` = 0 and then N/16 words to ``CLASS_DATA``.
 4. Write ``CONTROL.fft_mode`` with the found mode, and ``SEARCH`` with ``start`` = 1, and wait for ``STATUS[2]``. The search takes ``passes`` + 1 symbols.
