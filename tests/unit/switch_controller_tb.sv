@@ -17,6 +17,7 @@ module switch_controller_tb;
 
   // reported states
   localparam logic [1:0] REPORT_REF = 2'b00;
+  localparam logic [1:0] REPORT_TO_PLL = 2'b01;
   localparam logic [1:0] REPORT_PLL = 2'b11;
 
   logic clk = 1'b0;
@@ -262,6 +263,98 @@ module switch_controller_tb;
     request_level = dem_slow_request;
   end
 
+  // Time the end of each switch to clk_pll from the ports. The controller
+  // samples the legs and the acknowledge through two flops. Once it reports
+  // REPORT_TO_PLL, it enters PLL_SETTLE on the first edge whose legs, sampled
+  // two edges before, show pll_active high and ref_active low, and counts 16
+  // edges there. The request falls SETTLE_EDGES edges after that sampling
+  // edge, or later on the first edge on which the acknowledge sampled two
+  // edges before is high and HOLD_EDGES edges have passed since the core
+  // reset ended.
+  localparam int SETTLE_EDGES = 18;
+  localparam int HOLD_EDGES = 127;
+
+  int clk_edge = 0;
+  int reset_edge = 0;
+  int legs_edge = -1;
+  int fall_edge = -1;
+  bit legs_first = 1'b0;
+  bit legs_second = 1'b0;
+  bit ack_first = 1'b0;
+  bit ack_second = 1'b0;
+  bit settle_open = 1'b0;
+  bit fall_now = 1'b0;
+  bit request_before = 1'b1;
+  bit fall_missed = 1'b0;
+  int timed_exact = 0;
+  int timed_hold = 0;
+  int timed_ack = 0;
+
+  always @(posedge clk) begin
+    bit legs_seen;
+    bit ack_seen;
+    int settle_waited;
+    clk_edge++;
+    legs_seen = legs_second;
+    legs_second = legs_first;
+    legs_first = (pll_active === 1'b1) && (ref_active === 1'b0);
+    ack_seen = ack_second;
+    ack_second = ack_first;
+    ack_first = (dem_slow_ack === 1'b1);
+    fall_now = 1'b0;
+
+    // Start the settle count on the first edge that acts on the legs at clk_pll
+    if (reset !== 1'b0) begin
+      reset_edge = clk_edge;
+      settle_open = 1'b0;
+      fall_missed = 1'b0;
+    end else if (!settle_open && !fall_missed && switch_state === REPORT_TO_PLL && legs_seen) begin
+      legs_edge = clk_edge - 2;
+      settle_open = 1'b1;
+    end
+
+    // Mark the edge on which every condition first holds
+    if (settle_open && clk_edge >= legs_edge + SETTLE_EDGES && ack_seen && clk_edge > reset_edge + HOLD_EDGES) begin
+      fall_now = 1'b1;
+      settle_open = 1'b0;
+      settle_waited = clk_edge - legs_edge - SETTLE_EDGES;
+      if (settle_waited == 0) timed_exact++;
+      else if (clk_edge == reset_edge + HOLD_EDGES + 1) timed_hold++;
+      else timed_ack++;
+    end
+  end
+
+  // Check the outputs after each edge
+  always @(negedge clk) begin
+    if (fall_now) begin
+      if (dem_slow_request !== 1'b0 || search_clock_open !== 1'b1 || switch_state !== REPORT_PLL) begin
+        fail($sformatf("the switch to clk_pll did not end %0d clk edges after the legs were sampled at clk_pll (%0d after the core reset ended, acknowledge seen high): dem_slow_request %b, search_clock_open %b, switch_state %b",
+                       clk_edge - legs_edge, clk_edge - reset_edge - 1, dem_slow_request, search_clock_open, switch_state));
+        fall_missed = (dem_slow_request === 1'b1);
+      end
+      fall_edge = clk_edge;
+    end else if (dem_slow_request === 1'b0 && request_before === 1'b1) begin
+      // Report a missed fall once, with how late it came
+      if (fall_missed) begin
+        if (errors <= 20) $display("%t switch_controller_tb: dem_slow_request fell %0d clk edges late", $realtime, clk_edge - fall_edge);
+        fall_missed = 1'b0;
+      end else if (settle_open) begin
+        fail($sformatf("dem_slow_request fell %0d clk edges after the legs were sampled at clk_pll, before every condition held",
+                       clk_edge - legs_edge));
+        settle_open = 1'b0;
+      end else begin
+        fail("dem_slow_request fell with no switch to clk_pll under way");
+      end
+      fall_edge = clk_edge;
+    end
+
+    // Keep the hold after a core reset on every fall
+    if (dem_slow_request === 1'b0 && request_before === 1'b1 && clk_edge <= reset_edge + HOLD_EDGES) begin
+      fail($sformatf("dem_slow_request fell %0d clk edges after the core reset ended", clk_edge - reset_edge - 1));
+    end
+    request_before = dem_slow_request;
+  end
+
   // Waits, each bounded
   task automatic wait_clk(input int cycles);
     repeat (cycles) @(posedge clk);
@@ -463,6 +556,20 @@ module switch_controller_tb;
     $display("switch_controller_tb: reset while the old acknowledge is held, clk %0.3f ns: %0d reset points, %0d with it high, %0d with errors, request fell %0.1f to %0.1f clk_dem cycles after the old acknowledge, %s",
              CLK_FAST, points, held, failed_points, dem_cycles(margin_low), dem_cycles(margin_high), new_errors());
 
+    // Core reset with the request and the acknowledge high, then at once a
+    // switch to clk_pll, which the hold after the reset must end
+    core_reset(2);
+    if (dem_slow_ack !== 1'b1) fail("switch at once after a reset with the acknowledge high: the acknowledge is low");
+    switch_to_pll("switch at once after a reset with the acknowledge high");
+    if (fall_edge - reset_edge - 1 != HOLD_EDGES || fall_edge - legs_edge <= SETTLE_EDGES) begin
+      fail($sformatf("switch at once after a reset with the acknowledge high: dem_slow_request fell %0d clk edges after the reset ended and %0d after the legs were sampled at clk_pll",
+                     fall_edge - reset_edge - 1, fall_edge - legs_edge));
+    end
+    $display("switch_controller_tb: switch at once after a reset with the acknowledge high: request fell %0d clk edges after the reset ended, %0d after the legs were sampled at clk_pll, %s",
+             fall_edge - reset_edge - 1, fall_edge - legs_edge, new_errors());
+    switch_to_ref("switch at once after a reset with the acknowledge high");
+    wait_model_idle("switch at once after a reset with the acknowledge high");
+
     // Random trips with short and long delays, quick switches back and resets
     for (int trip = 0; trip < RANDOM_TRIPS; trip++) begin
       what = $sformatf("random trip %0d", trip);
@@ -499,6 +606,9 @@ module switch_controller_tb;
 
     $display("switch_controller_tb: %0d standby windows and %0d request falls checked", windows, releases);
     if (windows < RANDOM_TRIPS / 2 || releases < RANDOM_TRIPS / 2) fail("too few handshakes checked");
+    $display("switch_controller_tb: %0d switches to clk_pll timed, %0d ended %0d clk edges after the legs were sampled at clk_pll, %0d on the hold after a core reset, %0d on the acknowledge",
+             timed_exact + timed_hold + timed_ack, timed_exact, SETTLE_EDGES, timed_hold, timed_ack);
+    if (timed_exact < RANDOM_TRIPS / 2 || timed_hold == 0) fail("too few switches to clk_pll timed");
     if (errors != 0) $error("switch_controller_tb: FAIL, %0d errors", errors);
     else $display("switch_controller_tb: PASS");
     $finish;
