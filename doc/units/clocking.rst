@@ -278,7 +278,7 @@ Synchronizers
 Verification
 ------------
 
-The unit testbenches in ``tests/unit`` cover this page. ``clocking_tb`` runs the switch alone: a reset with ``clk_pll`` stopped, 20 switches each way at random ``clk_pll`` phases, a directed switch whose first ``clk_pll`` edge comes 0.1 ns after the ``clk_ref`` enable falls, a reset taken on ``clk_pll`` with ``clk_pll`` then stopped, and test mode. In test mode it drives the outputs of the leg reset synchronizers at random for 64 ``clk_ref`` cycles, as a shift does, and pulses ``core_rst_n``. Every clear in the switch must then equal ``core_rst_n``, and the ``clk_pll`` leg's flops must be clocked by ``clk_ref`` with ``clk_pll`` stopped. Last, it shows that the same outputs reach the clears with ``test_mode`` at 0. It fails on any unknown ``clk_core``, on any high or low phase shorter than that of ``clk_pll``, and on any of these test-mode checks. ``input_fifo_tb`` streams numbered words, overflows the FIFO, and resets each side at random phases with both read clocks, and it fails on a repeated, reordered or unknown word. It also checks each storage word's clock on every ``clk_dem`` edge. The clock must rise exactly on the writes to that word, and on each of 20 edges with ``test_enable`` at 1. ``register_port_tb`` runs the whole block with the cell and SRAM models and checks the register rules, both switches, each reset alone with a held write answer, and a reset with ``clk_pll`` and ``clk_cfg`` stopped.
+The unit testbenches in ``tests/unit`` cover this page. ``clocking_tb`` runs the switch alone: a reset with ``clk_pll`` stopped, 20 switches each way at random ``clk_pll`` phases, a directed switch whose first ``clk_pll`` edge comes 0.1 ns after the ``clk_ref`` enable falls, a reset taken on ``clk_pll`` with ``clk_pll`` then stopped, and test mode. In test mode it drives the outputs of the leg reset synchronizers at random for 64 ``clk_ref`` cycles, as a shift does, and pulses ``core_rst_n``. Every clear in the switch must then equal ``core_rst_n``, and the ``clk_pll`` leg's flops must be clocked by ``clk_ref`` with ``clk_pll`` stopped. Last, it shows that the same outputs reach the clears with ``test_mode`` at 0. It fails on any unknown ``clk_core``, on any high or low phase shorter than that of ``clk_pll``, and on any of these test-mode checks. ``input_fifo_tb`` streams numbered words, overflows the FIFO, and resets each side at random phases with both read clocks, and it fails on a repeated, reordered or unknown word. It also checks each storage word's clock on every ``clk_dem`` edge. The clock must rise exactly on the writes to that word, and on each of 20 edges with ``test_enable`` at 1. ``register_port_tb`` runs the whole block with the cell and SRAM models and checks the register rules, both switches, each reset alone with a held write answer, and a reset with ``clk_pll`` and ``clk_cfg`` stopped. ``switch_controller_tb`` runs the switch controller alone against a demodulator model that lowers its acknowledge within the interface's 64 ``clk_dem`` cycles. It fails if the acknowledge is not high, and raised after the model saw the request's latest rise, for the whole time from the freeze to the request's fall, or if the request falls while the acknowledge is low, and it times the end of every switch to ``clk_pll`` to the edge of step 7. Its cases include a switch back during the switch to ``clk_pll`` and core resets swept across the old acknowledge's hold. The switchover test's quick rounds do the same at the block's ports and count the words.
 
 .. list-table::
    :header-rows: 1
