@@ -231,3 +231,12 @@ Each row is one layout or synthesis run that decided something; its record is th
      - as run 23
      - 0
      - as run 23
+   * - 25 release 1.6: the switch handshake, laid out again
+     - layout of 8fa814e, sign-off at d06a10b (faster grade again at c49577d)
+     - GDS, repair, sign-off with all three configurations (SIGNOFF OPEN in each, on the gate-level ``resets`` runs that stop at the testbench's negative delay), own checks at both periods, hand-off of both grades, budgets, routed test top, gating check, power breakdowns
+     - +0.410 at 10.254 ns; +3.399 at 13.333 ns
+     - 0
+     - +0.106 at ff; +0.100 in shift, +0.123 in monitor
+     - no edge short of tracks (14 tracks over the adjusted capacity on 12 edges); test top none
+     - 0; test top 0 (router)
+     - 47.8%, 35,894 cells at synthesis, 506 spare cells
