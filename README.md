@@ -94,7 +94,7 @@ These points are known and open:
 - Read under the block's instance in OpenSTA, the block's SPEF loses the coupling capacitors of its port nets. The test top's flat side grounds them at the port net's node, as the block alone counts them.
 - The proof of the notify flag starts from all registers at 0, and its core-reset rules rest on the specification's Resets section as well as the interface page.
 - Sign-off's structure check finds nothing to list for the spare cells, since their inputs are tied and their outputs open. The project's scan check lists the unused spare flip-flops with their reason instead.
-- Repeated code that is left as it is: the clock tree stage's loops that try delay cells (spare branch, history branch, each SRAM gate, the ungated tree and `clk_cfg`), the gating check's readers of a sign-off run beside those of the power breakdown, the testbenches (`switch_controller_tb` among them) and the proof's harness repeating the DUT's port declarations and clock generators, the output checker's estimate and TMCC group checks, the test top's driver and the hand-off check's session runner, the power breakdown's table writer beside `tests/records/paths.py` and its unit attribution beside `flow/unit_picture.py`, the change's scripts reading the list of changed nets in four places, the reset trunk's walk through the old reset buffers beside the settings' walk to a clock's sinks, and the mode 3 power script's run of a recorded command beside the gating probe's.
+- Repeated code that is left as it is: the clock tree stage's loops that try delay cells (spare branch, history branch, each SRAM gate, the ungated tree and `clk_cfg`), the gating check's readers of a sign-off run beside those of the power breakdown, the testbenches (`switch_controller_tb` among them) and the proof's harness repeating the DUT's port declarations and clock generators, the output checker's estimate and TMCC group checks, the test top's driver and the hand-off check's session runner, the power breakdown's table writer beside `tests/records/paths.py` and its unit attribution beside `flow/unit_picture.py`, the change's scripts reading the list of changed nets in four places, the reset trunk's walk through the old reset buffers beside the settings' walk to a clock's sinks, the mode 3 power script's run of a recorded command beside the gating probe's, and the delay stand-in's netlist file list beside the switchover test's.
 
 A rule of the specification that the sign-off limits do not state: the limits give no port budget in the `shift` mode, so `signoff/panpipe_acq.common.toml` adds the tester's budget of a fifth of the shift period, which `constraints/shift.sdc` sets.
 
