@@ -65,7 +65,7 @@ def main():
     parser.add_argument("--work", default=str(ROOT / "build" / "equivalence_notify"), help="work folder")
     parser.add_argument("--register", default="request_write", help="register of axi_slave whose logic is mutated")
     parser.add_argument("--line", default="309", help="line of rtl/axi_slave.sv whose condition is stuck at 1")
-    parser.add_argument("--timeout", type=int, default=3600, help="seconds allowed for each step")
+    parser.add_argument("--timeout", type=int, default=5400, help="seconds allowed for each step")
     arguments = parser.parse_args()
 
     # Start from an empty work folder

@@ -92,6 +92,7 @@ These points are known and open:
 - The abstract can't describe the block's L outline, since the kit's technology LEF has no overlap layer. The layout tool's placement check then reports a macro in the keep-out as an overlap, which the integration notes show how to pass.
 - The test top's extraction rules hold one corner, so its ss and ff parasitics are the same. The PLL stand-in has no timing arc, no DRC or LVS of the top was run, and its GDS was not merged. The port registers' outer ends are tied or left open, not brought to top ports.
 - Read under the block's instance in OpenSTA, the block's SPEF loses the coupling capacitors of its port nets. The test top's flat side grounds them at the port net's node, as the block alone counts them.
+- The notify proof's first step now takes about 140 time frames, since the controller's hold counts 127 cycles, and its time varies from run to run on the same input (192 s and 1,182 s in two CI rehearsals), so its time-out was raised to 5400 s a step.
 - The proof of the notify flag starts from all registers at 0, and its core-reset rules rest on the specification's Resets section as well as the interface page.
 - Sign-off's structure check finds nothing to list for the spare cells, since their inputs are tied and their outputs open. The project's scan check lists the unused spare flip-flops with their reason instead.
 - Repeated code that is left as it is: the clock tree stage's loops that try delay cells (spare branch, history branch, each SRAM gate, the ungated tree and `clk_cfg`), the gating check's readers of a sign-off run beside those of the power breakdown, the testbenches (`switch_controller_tb` among them) and the proof's harness repeating the DUT's port declarations and clock generators, the output checker's estimate and TMCC group checks, the test top's driver and the hand-off check's session runner, the power breakdown's table writer beside `tests/records/paths.py` and its unit attribution beside `flow/unit_picture.py`, the change's scripts reading the list of changed nets in four places, the reset trunk's walk through the old reset buffers beside the settings' walk to a clock's sinks, the mode 3 power script's run of a recorded command beside the gating probe's, and the delay stand-in's netlist file list beside the switchover test's.
