@@ -92,7 +92,7 @@ These points are known and open:
 - The abstract can't describe the block's L outline, since the kit's technology LEF has no overlap layer. The layout tool's placement check then reports a macro in the keep-out as an overlap, which the integration notes show how to pass.
 - The test top's extraction rules hold one corner, so its ss and ff parasitics are the same. The PLL stand-in has no timing arc, no DRC or LVS of the top was run, and its GDS was not merged. The port registers' outer ends are tied or left open, not brought to top ports.
 - Read under the block's instance in OpenSTA, the block's SPEF loses the coupling capacitors of its port nets. The test top's flat side grounds them at the port net's node, as the block alone counts them.
-- `register_port_tb` forms the expected `SEARCH` reset value from `CANDIDATES` (129 divided by it, rounded up), while the RTL resets `passes` to 4 at every size, so the testbench would fail at any size but 40 and 48. It runs only at 40.
+- `register_port_tb` forms the expected `SEARCH` reset value from `CANDIDATES` (129 divided by it, rounded up), while the RTL resets `passes` to 4 at every size, so the testbench would fail at any size but 40. It runs only at 40.
 - The notify proof's first step now takes about 140 time frames, since the controller's hold counts 127 cycles, and its time varies from run to run on the same input (192 s and 1,182 s in two CI rehearsals), so its time-out was raised to 5400 s a step.
 - The proof of the notify flag starts from all registers at 0, and its core-reset rules rest on the specification's Resets section as well as the interface page.
 - Sign-off's structure check finds nothing to list for the spare cells, since their inputs are tied and their outputs open. The project's scan check lists the unused spare flip-flops with their reason instead.
