@@ -372,6 +372,10 @@ module panpipe_acq_tb;
   function automatic realtime delay_after_edges(input realtime start, input longint period_ps, input int cycles);
     longint start_ps;
     longint edge_ps;
+    // No edge to wait for: the edge before now would give a negative delay
+    if (cycles < 1) begin
+      return 0.0;
+    end
     start_ps = to_ps(start);
     if (now_ps() < start_ps) begin
       edge_ps = start_ps;
