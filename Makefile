@@ -103,11 +103,6 @@ UNIT_DIR ?= build/unit
 unit:
 	python3 tests/unit/run.py --out $(UNIT_DIR)
 
-# The testbench's resets test on the synthesized netlist, with its wait for 0 clk_dem cycles repaired in a copy
-.PHONY: bench-delay
-bench-delay: $(SYNTH_NETLIST)
-	python3 tests/bench_delay/run.py --netlist $(SYNTH_NETLIST)
-
 # Mutants of the RTL against the testbench, in CI since the testbench passes
 .PHONY: mutants
 mutants: $(KIT_VIEWS)

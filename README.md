@@ -6,7 +6,7 @@ Panpipe-ACQ is the ISDB-T mode and TMCC acquisition engine of a terrestrial TV r
 
 The repaired layout of release 1.6 (left) and the placement of its units (right), both from run 25.
 
-This is **release 1.6**, commit ac1c912, which repairs the clock switch controller's handshake with the demodulator. A switch back to `clk_ref` right after a switch to `clk_pll` could take the acknowledge of the last request and lose bins and samples, and a core reset between the request's fall and the acknowledge's could do the same. The block was synthesized and laid out again, and `make signoff` (run 25) judged the one layout with all three configurations, `panpipe_acq` (75 MHz), `panpipe_acq_standby` and `panpipe_acq_fast` (97.524 MHz). Every check passed in every mode and corner, with the project's own checks at both periods, the hand-off check, the budgets and the routed test top at both grades, the unit testbenches, the gating check and the power breakdowns, except the gate-level runs of the testbench's `resets` test that stop in the testbench itself. Its wait for 0 `clk_dem` cycles asks for a negative delay, on which the gate-level simulator aborts, so each configuration ends in SIGNOFF OPEN with those runs listed in `tb/pending`, and none is signed off. The testbench is locked, and `make bench-delay` runs the same test on the synthesized netlist with that one function repaired in a copy, where it passes. The faster grade has +0.410 ns of setup slack at ss, and the 75 MHz grade +3.399 ns. Commit ac1c912 adds run 25's recorded figures to `runs/signoff.csv`, and later commits change only the documents.
+This is **release 1.6**, commit ac1c912, which repairs the clock switch controller's handshake with the demodulator. A switch back to `clk_ref` right after a switch to `clk_pll` could take the acknowledge of the last request and lose bins and samples, and a core reset between the request's fall and the acknowledge's could do the same. The block was synthesized and laid out again, and `make signoff` (run 25) judged the one layout with all three configurations, `panpipe_acq` (75 MHz), `panpipe_acq_standby` and `panpipe_acq_fast` (97.524 MHz). Every check passed in every mode and corner, with the project's own checks at both periods, the hand-off check, the budgets and the routed test top at both grades, the unit testbenches, the gating check and the power breakdowns, except the gate-level runs of the testbench's `resets` test that stop in the testbench itself. Its wait for 0 `clk_dem` cycles asks for a negative delay, on which the gate-level simulator aborts, so each configuration ends in SIGNOFF OPEN with those runs listed in `tb/pending`, and none is signed off. The faster grade has +0.410 ns of setup slack at ss, and the 75 MHz grade +3.399 ns. Commit ac1c912 adds run 25's recorded figures to `runs/signoff.csv`, and later commits change only the documents.
 
 Release 1.5 is built and signed off from its release commit, 7aaf6cf, with `make signoff`.
 
@@ -15,7 +15,6 @@ Release 1.5 is built and signed off from its release commit, 7aaf6cf, with `make
 - The switch controller raises `dem_slow_request` for a switch to `clk_ref` only once the synchronized `dem_slow_ack` reads 0, and lowers it at the end of a switch to `clk_pll` only once it reads 1, so it never takes an acknowledge left over from the last request (design review V1). It also lowers the request no sooner than 127 core cycles after a core reset, and the interface asks the demodulator to lower its acknowledge within 64 `clk_dem` cycles of seeing the request fall, so that an acknowledge caught by a reset has fallen before the controller trusts it (V2). The clocking page's steps, the specification's table, the interface and the integration notes give the new timing.
 - `switch_controller_tb` tests the controller alone against a demodulator model that keeps the interface's bound, with resets swept across the old acknowledge's hold, and times the end of every switch to `clk_pll`. The switchover test has six quick rounds that switch back during or right after the switch to `clk_pll`. Release 1.5's controller drops 11 samples and 120 bins there, and this release's none. The unknown-output check answers `dem_slow_request` as a demodulator does, since the switch to `clk_pll` now waits for the acknowledge.
 - The documents state the register port's order of service (the count of `CLOCK_SELECT` writes, then a write, then a read, each judged on the edge that serves it), the `SEARCH` reset value at every `CANDIDATES`, what `WRITES_ACCEPTED` counts, the demodulator's rate after a core reset, `fft_mode` written inside a symbol, longer `dem_rst_n` pulses, `dem_alarm`'s timing and the update toggles.
-- `tb/pending` lists the gate-level `resets` runs that stop at the testbench's negative delay, and `tests/bench_delay` stands in for them.
 
 ## Targets and results
 
@@ -46,7 +45,7 @@ The figures are from run 25 on commit d06a10b, with the 75 MHz grade's configura
 | Coverage | 90% of lines and branches | 97.4% and 96.3% | run 25 |
 | Mutants caught | 85% of all, 70% in control logic | 29 of 30, and 19 of 20 in control logic in each configuration. The survivor of all, the reset hold's bit 6 inverted when it does not count, is caught by `switch_controller_tb`. The control survivor is proved equivalent at the ports | run 25; `make unit` at d6c86c6; `make equivalence-notify` |
 | Planted faults of the alarm-seen flag | each caught | 4 of 4 fail the workload run | 75 MHz configuration, run 25 |
-| Gate-level runs of every bench test | sign-off, on the synthesized and final netlists | 19 of 20 at 75 MHz and in standby, 18 of 20 at the faster grade; the `resets` runs that fail stop at the testbench's negative delay and stand in `tb/pending`. The same test passes on the synthesized netlist with that delay repaired in a copy | run 25; `make bench-delay` |
+| Gate-level runs of every bench test | sign-off, on the synthesized and final netlists | 19 of 20 at 75 MHz and in standby, 18 of 20 at the faster grade; the `resets` runs that fail stop at the testbench's negative delay and stand in `tb/pending` | run 25 |
 | Final netlist against the RTL | sign-off | sign-off's rtl and equivalence checks pass; the equivalence job proves every output and macro pin with registers free | run 25 |
 | Unit testbenches | each passes | 8 of 8 | `make unit`, run 25 |
 | Clock gates open on the edges that their enables name | every SRAM and FIFO word gate | 82 of 82 items in both windows | `make gating`, run 25 |
@@ -78,7 +77,7 @@ Closed in release 1.6:
 These points are known and open:
 
 - The locked SRAM model makes its read data unknown after the next rising edge of `clk0`. With `clk0` gated, an idle SRAM has no next edge, so a capture made too late no longer shows as unknown data in the bench, and only static timing judges it (the specification, Verification notes).
-- No configuration is signed off. Each ends in SIGNOFF OPEN on the gate-level runs of the testbench's `resets` test that stop at its wait for 0 `clk_dem` cycles, a negative delay on which the gate-level simulator aborts (one run at 75 MHz and in standby, six at the faster grade, listed in `tb/pending`). The testbench is locked, so the fault stays until the testbench is mended. `make bench-delay` stands in: it runs that test on the synthesized netlist in the project's simulator with the one function repaired in a copy, at 13.333 ns only. The release bars admit nothing open and were not run.
+- No configuration is signed off. Each ends in SIGNOFF OPEN on the gate-level runs of the testbench's `resets` test that stop at its wait for 0 `clk_dem` cycles, a negative delay on which the gate-level simulator aborts (one run at 75 MHz and in standby, six at the faster grade, listed in `tb/pending`). The testbench is locked, so the fault stays until the testbench is mended. The release bars admit nothing open and were not run.
 - A demodulator must lower `dem_slow_ack` within 64 `clk_dem` cycles of seeing the request fall, a bound that release 1.5's interface did not ask for. A demodulator that holds it longer across a core reset can still have an old acknowledge taken, and `switch_controller_tb` checks only demodulators that keep the bound.
 - The sign-off set of runs took 79 s and 81 s in the two 75 MHz configurations and 71 s at the faster grade in run 25, with the runs side by side and other simulations beside them, over the 40 s (run 23: 37.6, 38.6 and 43.0 s). Three attempts were made in release 1.3 with every check kept, and the testbench is locked. The limit is the workload's six TMCC frame periods, 39 ms of simulated time (the testbench's notes, Time of the sign-off set).
 - The `clk_core` insertion from `clk_ref` misses the aim of 3.35 ns by 38 ps at ss (3.388 ns), inside the bound of 3.5 ns.
@@ -96,7 +95,7 @@ These points are known and open:
 - The notify proof's first step now takes about 140 time frames, since the controller's hold counts 127 cycles, and its time varies from run to run on the same input (192 s and 1,182 s in two CI rehearsals), so its time-out was raised to 5400 s a step.
 - The proof of the notify flag starts from all registers at 0, and its core-reset rules rest on the specification's Resets section as well as the interface page.
 - Sign-off's structure check finds nothing to list for the spare cells, since their inputs are tied and their outputs open. The project's scan check lists the unused spare flip-flops with their reason instead.
-- Repeated code that is left as it is: the clock tree stage's loops that try delay cells (spare branch, history branch, each SRAM gate, the ungated tree and `clk_cfg`), the gating check's readers of a sign-off run beside those of the power breakdown, the testbenches (`switch_controller_tb` among them) and the proof's harness repeating the DUT's port declarations and clock generators, the output checker's estimate and TMCC group checks, the test top's driver and the hand-off check's session runner, the power breakdown's table writer beside `tests/records/paths.py` and its unit attribution beside `flow/unit_picture.py`, the change's scripts reading the list of changed nets in four places, the reset trunk's walk through the old reset buffers beside the settings' walk to a clock's sinks, the mode 3 power script's run of a recorded command beside the gating probe's, and the delay stand-in's netlist file list beside the switchover test's.
+- Repeated code that is left as it is: the clock tree stage's loops that try delay cells (spare branch, history branch, each SRAM gate, the ungated tree and `clk_cfg`), the gating check's readers of a sign-off run beside those of the power breakdown, the testbenches (`switch_controller_tb` among them) and the proof's harness repeating the DUT's port declarations and clock generators, the output checker's estimate and TMCC group checks, the test top's driver and the hand-off check's session runner, the power breakdown's table writer beside `tests/records/paths.py` and its unit attribution beside `flow/unit_picture.py`, the change's scripts reading the list of changed nets in four places, the reset trunk's walk through the old reset buffers beside the settings' walk to a clock's sinks, and the mode 3 power script's run of a recorded command beside the gating probe's.
 
 A rule of the specification that the sign-off limits do not state: the limits give no port budget in the `shift` mode, so `signoff/panpipe_acq.common.toml` adds the tester's budget of a fifth of the shift period, which `constraints/shift.sdc` sets.
 
@@ -123,7 +122,6 @@ It checks that the faster grade's design description is the one that `signoff/fa
 | `make bench-fast` | the bench on the RTL with the faster grade's configuration |
 | `make fast-design`, `make check-fast-design` | the faster grade's design description from `design.json`, and the check that the committed one is it |
 | `make unit` | every unit testbench (`tests/unit/run.py`) |
-| `make bench-delay` | the testbench's `resets` test on the synthesized netlist with its wait for 0 `clk_dem` cycles repaired in a copy (`tests/bench_delay`), which stands in for the pending gate-level runs |
 | `make final` | the flow to the routed layout and its GDS (`build/flow/final.*`) |
 | `make eco` | sign-off's slack and antenna checks on the routed layout, then the repair stage that reads them (`build/flow/eco.*`) |
 | `make signoff` | everything above from a clean checkout, then the whole sign-off runs of the one layout with the 75 MHz, standby and faster grade's configurations, two at a time: the first followed by the project's own checks (scan, unknown outputs and switchover at both periods, final equivalence, clock report at each corner), the second by the standby power breakdown and the third by the faster grade's. Then the hand-off of both grades with its check, the budgets and the test top, the unit testbenches, the gating check, the acquisition power breakdown and the mode 3 power. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars |
