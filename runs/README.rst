@@ -240,3 +240,21 @@ Each row is one layout or synthesis run that decided something; its record is th
      - no edge short of tracks (14 tracks over the adjusted capacity on 12 edges); test top none
      - 0; test top 0 (router)
      - 47.8%, 35,894 cells at synthesis, 506 spare cells
+   * - 26 release 1.6 signed off
+     - c25af91 (the locked testbench with its wait for 0 ``clk_dem`` cycles mended)
+     - make signoff from a clean checkout: the layout of run 25 rebuilt to the same DEF, SIGNOFF PASS in all three configurations, own checks at both periods, hand-off of both grades, budgets, routed test top, unit testbenches, gating check, power breakdowns and mode 3 power
+     - +0.410 at 10.254 ns; +3.399 at 13.333 ns
+     - 0
+     - +0.106 at ff; +0.100 in shift, +0.123 in monitor
+     - as run 25
+     - 0
+     - as run 25
+   * - 27 release 1.6 bars, all three configurations
+     - c25af91, run 26's layout
+     - sign-off with the release bars in each configuration (SIGNOFF PASS in all three, record 21 of 21)
+     - as run 26
+     - 0
+     - as run 26
+     - as run 25
+     - 0
+     - as run 25
